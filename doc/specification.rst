@@ -1,0 +1,609 @@
+======================
+Aloe-LIC specification
+======================
+
+Aloe-LIC refines the start vector of each inter block by template matching and
+applies local illumination compensation (LIC) to the block's motion-compensated
+prediction. It is built as one flat ASAP7 hard macro, ``aloe_lic``, with one
+clock, ``core_clk``, at 1.0 GHz, about 50,000 cells and eight SRAMs. The
+enhanced-compression decoder of the TV and streaming SoC has two decoder pipes,
+and each pipe holds one instance.
+
+For each block you send one command. The decoder then supplies the
+reconstructed neighbor samples around the block, the reference window at the
+start vector and, later, the interpolated prediction from motion compensation.
+Aloe-LIC returns the refined vector, which motion compensation uses to
+interpolate, and the compensated prediction. Ports, packet formats and reset
+cycles are given in the interface document.
+
+
+Units
+=====
+
+=====================  =========================================================
+Unit                   Function
+=====================  =========================================================
+``cmd_unit``           Decodes the command stream, holds up to four block
+                       commands that the fit has not yet taken, each with its
+                       own copy of the settings, and issues them in order.
+``nbr_fetch``          Writes each neighbor packet into a template slot, one
+                       64-bit word a cycle, and marks the slot complete.
+``win_load``           Writes each window packet into a window set through one
+                       eight-word write queue per bank, and marks the set loaded
+                       once the queues have drained.
+``fit``                Sums the nearest template row and column of each
+                       component and solves a scale and offset pair per
+                       component with one shared divider.
+``search``             Runs three rounds of nine candidate lanes and reports the
+                       displacement with the lowest SAD.
+``apply``              Compensates eight prediction samples a cycle.
+Parameter queue        Holds the pairs of up to four fitted blocks until their
+                       predictions have been compensated.
+mv, pred_out FIFOs     Buffer refined vectors and compensated beats.
+``stall_ctrl``         Registers the stall sources and copies them into four
+                       placement regions.
+``reset_ctrl``         Synchronises ``rst_n`` and forms the port and core resets.
+=====================  =========================================================
+
+
+Block flow
+==========
+
+Blocks are counted in command order from the first block command after reset.
+Block i uses template slot i mod 2 and window set i mod 2, so even blocks use
+slot 0 and set A. ``nbr_fetch`` and ``win_load`` start on a block's packet once
+its command has been accepted and its slot or set is free.
+
+The fit of a block starts when its neighbor packet is complete, its window set
+is loaded and the parameter queue has a free entry. Until then it waits, and the
+wait is not a stall. The fit pushes the three pairs into the parameter queue and
+passes the luma pair to the search, which starts on it when the previous
+block's search has ended. The search writes the refined vector into the mv FIFO
+and releases the block's slot and set in the same cycle. ``apply`` takes the
+pairs at the head of the parameter queue, compensates the block's prediction
+packet and releases the entry when the last compensated beat has been written
+into the pred_out FIFO. Released at the start of the packet, the entry would let
+a further block fit and search, and four untaken vectors could then stall
+``apply`` in the middle of a packet that motion compensation is still
+delivering.
+
+When ``tm_on`` is 0, or neither template is available, the search returns a zero
+displacement within a few cycles, so the refined vector equals the start vector.
+When ``lic_on`` is 0 the fit returns scale 64 and offset 0 for all three
+components, and search and apply use the samples unchanged.
+
+
+Cycle budget
+------------
+
+A round evaluates 4W + 4H template samples when both templates are available.
+Each lane takes ``LANE_SAMPLES`` of them a cycle, so at ``LANE_SAMPLES`` = 2 a
+round takes 2(W + H) cycles. The next block's window loads into the other set at
+one beat a cycle while the search runs, and its fit follows the load. The block
+interval is set by the longer of the two paths.
+
+=======  =====  ==========  ==============  ===================================
+Block    Round  Search      Window packet   Block interval
+=======  =====  ==========  ==============  ===================================
+8x8      32     about 130   110 beats       about 160, set by loading and fit
+16x16    64     about 220   148 beats       220 to 225, set by the search
+32x32    128    about 410   224 beats       about 410, set by the search
+=======  =====  ==========  ==============  ===================================
+
+At 16x16 the window (148 cycles) and the fit (about 55 cycles, 30 of them in the
+divider) end before the search does, so one block with its chroma completes
+every 220 to 225 cycles against the required 256. The workload run measures this
+as ``cycles_per_block``.
+
+These intervals need the next block's fit to start in time. Its neighbor packet,
+like its window packet, must be complete at least the fit time before the
+previous block's search ends. A slot becomes
+writable when the search two blocks earlier ends, and a 16x16 neighbor packet
+takes 40 cycles to write, so a decoder that has the neighbors ready has most of
+a search time to send them. The deadline run checks this margin.
+
+When block N+1's left template is the reconstruction of block N, the decoder can
+send N+1's neighbor packet only after N's compensated prediction has left. N's
+search, N's 48 output beats, N+1's 40-cycle neighbor packet and N+1's fit then
+follow one another, about 340 to 365 cycles in all. The
+dependent run reports this as ``dependent_cycles_per_block``, and it is not held
+to 256.
+
+
+Memories
+========
+
+=================================  ======================  ===========  ==================
+Instances                          Macro                   Size (um)    Use
+=================================  ======================  ===========  ==================
+``u_tmpl_ram0``, ``u_tmpl_ram1``   ``fakeregfile_128x64``  8.36 x 33.6  Template slots 0, 1
+``u_win_ram_a0`` to ``a2``         ``fakeram_256x64``      16.72 x 42   Window set A
+``u_win_ram_b0`` to ``b2``         ``fakeram_256x64``      16.72 x 42   Window set B
+=================================  ======================  ===========  ==================
+
+The regfile has one read and one write port. The window macro has a single port
+for one read or one write a cycle, without a write mask. Both read
+synchronously, so the data of a read enabled at one edge are used in the
+following cycle. A regfile read and write of the same address in one cycle
+returns the old word, and nothing relies on it. All signal pins lie on the
+macro's left edge on M4, and the supply pins are M4 stripes across the macro.
+Each macro sits behind its own wrapper (``tmpl_ram``, ``win_ram``). Simulation
+uses behavioural models written for the project, because the kit's regfile
+model has different ports and its window macro model ORs writes together.
+
+==============  ===============================================================
+Slot word       Contents (k is the word within the line, four samples a word)
+==============  ===============================================================
+8r + k          Luma row above, r = 0 to 3 for rows y-4 to y-1
+32 + 8c + k     Luma column left, c = 0 to 3 for columns x-4 to x-1
+64 + k          Cb nearest row
+68 + k          Cb nearest column
+72 + k          Cr nearest row
+76 + k          Cr nearest column
+80 to 127       Not used
+==============  ===============================================================
+
+Window line L (0 to 39, numbered as in the window packet) is held in bank L mod 3
+of its set at word 12(L div 3) + k. Twelve words are reserved per line because
+the longest line, 46 samples of a 32-wide band, takes 12 words. Bank 0 receives
+14 of the 40 lines and uses fewer than 168 of its 256 words. No search step is a
+multiple of three, so the lines L - s, L and L + s of one round always lie in
+three different banks and are read in parallel.
+
+Consecutive lines go to consecutive banks. A line of w words arrives at two
+words a cycle and its bank writes one a cycle, so the bank's write queue peaks
+at w/2 words, six for the 12-word lines, and drains while the next two lines go
+to the other banks. Because ``win_ready`` comes from a register, one more beat
+of two words can arrive after the queue asks to stop, which gives the eight
+entries of each queue.
+
+
+Fit arithmetic
+==============
+
+The fit runs once per block at the start vector, before the block's search. The
+outputs are bit-exact to the reference model, which follows this section and
+the next two. With M = min(W, H), the fit takes these samples for each available
+side, where i counts from 0.
+
+=========  =====  ===========================  ======================  ============
+Component  Side   Current (neighbor packet)    Reference (window)      Samples
+=========  =====  ===========================  ======================  ============
+Luma       above  Row y-1, W samples           Line 10, from sample 7  M at i(W/M)
+Luma       left   Column x-1, H samples        Line 28, from sample 7  M at i(H/M)
+Cb, Cr     above  Nearest row, W/2 samples     Line 36 (Cb), 38 (Cr)   M/2 at i(W/M)
+Cb, Cr     left   Nearest column, H/2 samples  Line 37 (Cb), 39 (Cr)   M/2 at i(H/M)
+=========  =====  ===========================  ======================  ============
+
+The index counts from the first sample used, which is sample 7 on lines 10 and
+28 and sample 0 elsewhere. An unavailable side contributes nothing, so the
+sample count n is 0, M or 2M for luma and 0, M/2 or M for chroma. When it is not
+zero it is a power of two, 2^k, between 4 and 64. With x the reference sample
+and y the current sample, the fit forms::
+
+   Sx = sum of x     Sy = sum of y     Sxy = sum of x*y     Sxx = sum of x*x
+   num = n*Sxy - Sx*Sy
+   den = n*Sxx - Sx*Sx
+
+and solves each component as follows.
+
+1. If n is 0 or ``lic_on`` is 0, scale is 64 and offset is 0.
+2. Otherwise, if den is 0, scale is 64.
+3. Otherwise scale is num*64/den truncated toward zero and clamped to -512..511.
+4. In cases 2 and 3, offset = (Sy - ((scale*Sx) >> 6)) >> k, where both shifts
+   are arithmetic and round toward minus infinity.
+
+Scale is a signed 10-bit value with six fractional bits, so 64 is unity. The
+divider first tests \|num\|*64 >= 512*den. When the test holds, the quotient
+would reach 512 or more, and scale is clamped to 511 or -512 by the sign of num.
+Otherwise a restoring division gives the nine magnitude bits of \|num\|*64/den,
+and the sign is applied afterwards, which truncates toward zero. The test and
+the nine steps take ten cycles per component.
+
+===========================  =====================  ===============
+Value                        Range                  Bits
+===========================  =====================  ===============
+n                            0, 4 to 64             7, unsigned
+Sx, Sy                       0 to 65,472            17, unsigned
+Sxx, Sxy                     0 to 66,977,856        26, unsigned
+n*Sxy, Sx*Sy, n*Sxx, Sx*Sx   below 2^32             32, unsigned
+num                          magnitude below 2^32   34, signed
+den                          below 2^32             33, unsigned
+\|num\|*64                   below 2^38             38, unsigned
+scale                        -512 to 511            10, signed
+scale*Sx                     magnitude below 2^25   26, signed
+offset                       -8,169 to 9,207        16, signed
+===========================  =====================  ===============
+
+A sample is at most 1023 and n is at most 64. Sx and Sy therefore stay at or
+below 64 x 1023, and Sxx and Sxy at or below 64 x 1023^2, which is below 2^26.
+Each of the four products is at most (64 x 1023)^2, below 2^32. Their difference
+num needs 33 bits with its sign, and den, which is never negative, needs 32. The
+datapath carries one guard bit more in each. The offset is lowest with Sy = 0,
+Sx at its maximum and scale 511, and highest with both sums at their maximum and
+scale -512.
+
+
+Search
+======
+
+The search works on luma with the block's luma pair. A sample unit adjusts a
+reference sample r and adds its absolute difference from the current sample to
+the lane's SAD::
+
+   adj(r) = clamp(((scale*r) >> 6) + offset, 0, 1023)
+   SAD   += |cur - adj(r)|
+
+For a candidate displacement (dy, dx) the SAD covers the available templates.
+
+- Above template, rows r = 0 to 3 and columns c = 0 to W-1. The current sample is
+  sample c of above row r, and the reference sample is sample 7 + c + dx of
+  window line 7 + r + dy.
+- Left template, columns c = 0 to 3 and rows r = 0 to H-1. The current sample is
+  sample r of left column c, and the reference sample is sample 7 + r + dy of
+  window line 25 + c + dx.
+
+The centre starts at (0, 0), the start vector, and the rounds use steps s = 4, 2
+and 1. Each round evaluates the nine candidates (cy + ay*s, cx + ax*s) with ay
+and ax in {-1, 0, 1}, and lane (ay + 1)*3 + (ax + 1) evaluates candidate
+(ay, ax), so lanes are numbered row by row, dy first. The candidate with the
+lowest SAD becomes the next centre. A tie is won by the centre (lane 4), then by
+the lowest lane index. After the third round the displacement (dy, dx) lies
+within -7 to 7 in each direction. The product scale*r takes 20 bits with sign,
+adj(r) before the clamp 16 bits, and a SAD of at most 256 x 1023 = 261,888 fits
+18 bits.
+
+Each of the nine lanes holds ``LANE_SAMPLES`` sample units. Scale, offset and the
+current template samples are broadcast to all lanes from registers that are
+replicated once per lane row. The current samples come from the slot's read
+port, one word of four samples a cycle.
+
+In the above band the three candidate rows of a template row read lines L - s, L
+and L + s, one from each bank, and in the left band the three candidate columns
+do the same. Each bank feeds its own line cache of eight words, in two halves of
+four that take alternate lines. The half holding the current line refills as
+the lanes move along it, while the other half fetches the first words of the
+next line, so a line change costs no cycles. A crossbar gives each lane its
+``LANE_SAMPLES`` samples at the lane's offset within the line, from the cache of
+the lane's row in the above band and of its column in the left band.
+
+A round's turnaround runs from the cycle in which its last template sample
+enters the lanes to the cycle in which the next round's first read data arrive,
+stalled cycles not counted. It must not exceed nine cycles, because three
+dependent rounds share each block's budget, and an assertion in the search
+checks it. Eight cycles are used:
+
+1. first multiply stage of scale*r,
+2. second multiply stage,
+3. adjust (shift, add offset, clamp),
+4. absolute difference and SAD accumulation,
+5. first compare stage over the nine SADs,
+6. second compare stage with the tie rule,
+7. next centre and read address,
+8. SRAM read.
+
+The search reports (dy, dx) in one cycle without stall. The refined vector is
+the start vector plus the displacement, modulo 2^16.
+
+
+Apply
+=====
+
+``apply`` computes, with an arithmetic shift::
+
+   out = saturate(((scale*p) >> 6) + offset, -32768, 32767)
+
+Luma beats use the luma pair and chroma beats the pair of their component, since
+a beat does not mix components. The prediction is at the scale of the 10-bit
+samples, without fractional bits or bias, so the offset is added unchanged. The
+product scale*p takes 26 bits with sign, and the shifted value and the sum
+before saturation take 20 bits.
+
+
+Stall
+=====
+
+The stall is the only back-pressure inside the pipeline. Its sources are two
+registers, one set while the pred_out FIFO holds five or more beats and one set
+while the mv FIFO holds four or more vectors. Each source is copied into a
+register in each of four placement regions, and synthesis keeps the copies. A
+region ORs its two copies and drives its part of ``fit``, ``search`` and
+``apply``, one cycle after the source register changes. The regions are the bank
+channels with ``win_load``, the lane cluster, ``fit`` with ``cmd_unit`` and
+``nbr_fetch``, and ``apply`` with the output FIFOs.
+
+The stall holds every pipeline register of ``fit``, ``search`` and ``apply`` and
+the enable of every clock gate in those units. It also gates each SRAM read
+enable driven by the fit or the search, but never a loader's write. It does not
+hold ``cmd_unit``, ``nbr_fetch``, ``win_load`` and its write queues, the input
+registers, the parameter queue, the output FIFOs or the read capture registers.
+
+A read issued in the cycle before a stall returns its data while the read stage
+is held. Each read port therefore has a capture register, not held by the stall,
+that takes the read data in the cycle after each read. The read stage resumes
+from it after release, so no word is lost or read twice.
+
+An event from a held unit to a free-running one takes effect only in a cycle
+without stall. These events are the release of a slot and a set, the push into
+and the release from the parameter queue, and the writes into the output FIFOs.
+Events the other way (a complete slot, a loaded set, a block issued by
+``cmd_unit``, a pair at the head of the parameter queue) stay pending until the
+held unit takes them. Without the first rule, an event that a stalled unit keeps
+asserting would act on each stalled cycle and could release a slot twice.
+
+After the write that brings a FIFO to its threshold, the level is registered as
+the source and then copied into the regions, so two more writes can land. A FIFO
+therefore needs its threshold plus two entries.
+
+========  =========  =======  ================================================
+FIFO      Threshold  Entries  Reason
+========  =========  =======  ================================================
+mv        4          8        Threshold equal to the parameter-queue depth
+pred_out  5          8        Two writes in flight and one spare entry
+========  =========  =======  ================================================
+
+With a threshold of four, the mv FIFO raises the stall only when motion
+compensation has taken none of the queued blocks' vectors, and ``apply`` then
+has no prediction to wait for. A lower threshold deadlocks against a motion
+compensation that takes its next vector only after delivering the current
+prediction, because the stall holds ``apply`` and ``pred_in_ready`` falls.
+
+The requirements also name an unwritten neighbor template as a stall source.
+Here it is a start condition of the fit, as described under Block flow. A global
+stall on a late template would hold block N's ``apply`` while the decoder waits
+for N's compensated prediction before it sends N+1's neighbors, and each would
+wait for the other. A full parameter queue is a start condition in the same way.
+
+
+Reset and clock gating
+======================
+
+``rst_n`` is asynchronous at the port. It passes a two-flop synchroniser, then
+one register that forms the port reset, then one register per placement region
+that forms the core reset. With the edges numbered as under Reset in the
+interface document, the port reset is asserted after edge 2 and released after
+edge r+2, and the core reset is asserted after edge 3 and released after edge
+r+3. The port reset clears the handshake registers of all ports one cycle
+before the core reset clears the control registers. The core reset also holds
+the handshake registers, so they rise one edge after the core has left reset.
+Only control registers are reset, synchronously, because the kit's scan flops
+have no asynchronous reset. Data registers and SRAM contents keep their values
+and are written before they are read again.
+
+Clock gates sit behind the ``clock_gate`` wrapper around the kit's ICGx1 cell.
+They gate the lanes, the line caches, the fit and apply stages and the window
+write queues. A gate in ``fit``, ``search`` or ``apply`` opens only without
+stall, and the write-queue gates follow their own enables. ``scan_en`` drives the
+test enable of all gates. While the core reset is asserted it overrides the
+stall and forces on the enable of each gate that clocks a reset register, so a
+one-cycle reset during a stall still clears ``apply`` and the FIFOs.
+
+
+Floorplan
+=========
+
+The die is a 3:2 rectangle, taller than wide, sized for 52% starting
+utilization of standard cells and macros together.
+
+====================================  ===============
+Item                                  Area (um^2)
+====================================  ===============
+Six window macros, 16.72 x 42.0 um    4,213
+Two template macros, 8.36 x 33.6 um   562
+50,000 cells at about 0.13 um^2       about 6,500
+Sum divided by 0.52                   about 21,700
+====================================  ===============
+
+A 3:2 rectangle of that area is about 120 um wide and 180 um tall. The outline
+is fixed at RTL freeze by the same calculation from the synthesized cell area.
+
+=================================  =============================================
+Area                               Contents
+=================================  =============================================
+Upper left                         Window sets in three rows. In row k, bank Ak
+                                   is mirrored so that its pins face east, and
+                                   bank Bk faces west across a 20 um channel
+                                   that holds the set select, the crossbar and
+                                   line cache k.
+Top edge, above the banks          ``win_load`` and its write queues
+Top edge, at the right             ``cmd_unit``
+Middle, east of the banks          The nine lanes as a 3x3 cluster
+Right edge, upper half             Template RAMs with pins facing west, and
+                                   ``nbr_fetch`` beside them
+Between template RAMs and lanes    ``fit``
+Lower right                        ``apply`` with its FIFOs, beside its ports
+Lower left                         Clock entry, reset synchroniser, scan ports
+=================================  =============================================
+
+The bank rows, each 42 um tall with a 2 um halo, take about 130 um of the height
+and 53 um of the width (two 16.72 um banks and the channel). The lane cluster
+therefore sits east of x = 53 um, across the middle of the die rather than on
+its exact centre.
+
+The channel width follows from the routing that it carries. ``win_load`` reaches
+each row from the north with 64 data bits, 8 address bits and about 4 enables,
+so the top row's channel carries about 228 vertical nets for all three rows. The
+vertical layers M5 (48 nm pitch) and M7 (64 nm pitch) give 416 and 312 tracks
+across 20 um. With half of them taken by the power straps and the clock, about
+364 remain for 228 nets, while a 10 um channel would leave 182. The channel
+logic (about 1,300 cells of line cache, capture register, set select and
+crossbar, and about 370 hold delay cells at the 148 macro data inputs) fills
+about a quarter of the channel's 840 um^2. The sample buses leave each channel
+eastward over bank Bk on M6, where 656 tracks cross the 42 um height.
+
+======  ============================================================  ====
+Edge    Interfaces, in order                                          Pins
+======  ============================================================  ====
+Top     Reference window at the left, above ``win_load``, then        196
+        commands at the right, above ``cmd_unit``
+Right   Neighbor samples in the upper half beside the template RAMs,  424
+        then prediction in, compensated prediction and refined
+        vector in the lower half beside ``apply``
+Left    ``core_clk`` and ``rst_n`` on the lowest pins                 2
+Bottom  ``scan_en``, ``scan_in``, ``scan_out`` at the left end        33
+======  ============================================================  ====
+
+At one pin per 0.192 um (four M4 tracks) the right edge's 424 pins need 81 um of
+its 180 um, so each group fits beside its unit.
+
+
+Clock
+=====
+
+``core_clk`` enters at the lower-left corner, where the media subsystem's clock
+spine ends. A trunk on M6 and M7 with a non-default rule of double width and
+spacing runs about 150 um from the pin to the centroid of the placed registers,
+which the clock script computes. A balanced tree below the trunk drives the
+registers and the SRAM clock pins together. The SRAM clock pins are detached
+before tree synthesis and joined to the register tree afterwards, because the
+tree builder would otherwise put them on a separate macro tree that clocks them
+well ahead of the flops and multiplies the hold delay cells at their inputs.
+Insertion delay must stay at or below 350 ps and skew at or below 80 ps at every
+corner.
+
+
+Power grid
+==========
+
+Rails on M1 and M2 follow the standard-cell rows. Straps on M5 and M6 cover the
+die. The M5 straps cross the SRAMs and connect to their M4 supply stripes, and
+the M6 straps join the M5 straps to the upper grid. Straps on M8 and M9 form the
+top grid, and the M9 straps are the block's VDD and VSS pins. Signals route on
+M1 to M7 only.
+
+Static IR drop must stay at or below 3% on each rail. The analysis assumes
+2.0 mW for each 256x64 SRAM and 1.5 mW for each 128x64 SRAM at full load, 15 mW
+for the eight, and the logic power that the workload run's activity gives.
+
+
+Timing
+======
+
+============================  ==================================================
+Item                          Setting
+============================  ==================================================
+Modes                         ``func`` at 1.0 ns, ``shift`` at 5.0 ns
+Setup                         SS, 0.63 V, 100 C
+Hold                          FF, and SS
+Uncertainty                   30 ps setup, 8 ps hold
+On-chip variation             5%
+SRAM timing views             Typical only, derated by 10%
+Port budgets                  From the mean clock arrival at the registers
+Before the clock tree         60 ps of extra setup uncertainty
+============================  ==================================================
+
+The port budgets are listed with the ports in the interface document. Because
+they count from the mean clock arrival at the registers, not from the clock pin,
+the insertion delay is not part of them. An output with a 550 ps budget, such as
+``win_ready``, leaves its register 1000 - 550 - 30 = 420 ps for clock-to-output,
+buffering and wire.
+
+Deep paths are cut in the RTL until the worst placed slack at SS is above
+-50 ps, with scan flops, clock gates and the extra 60 ps in. The extra margin
+stands for the skew and clock OCV that the tree adds, and it is removed once the
+tree is built.
+
+The SRAMs need 50 ps of hold in their typical-only view, 55 ps with the derate
+and 63 ps with the hold uncertainty, while a flop gives about 41 ps at FF. Each
+of the 732 macro inputs other than clocks therefore gets two or three delay
+cells, and the kit's HB delay cells are allowed near the macros for this. About
+1,500 such cells are counted in the size estimate. Figures that rest on the SRAM
+views are estimates.
+
+The stall copies, the reset copies and the broadcast registers (scale, offset
+and current template samples) are the high-fanout nets watched at each stage.
+The closure report lists, at SS and FF, the worst slack, fanout and transition
+of the stall nets and the broadcast nets.
+
+
+Scan and threshold voltage
+==========================
+
+Sixteen chains, balanced to within one flop, shift at 200 MHz from
+``scan_in[15:0]`` to ``scan_out[15:0]`` while ``scan_en`` is high. The scan ports
+are declared in the RTL, with ``scan_out`` tied low there, and the flow stitches
+the chains by placement. Synthesis maps the flops to types that have a scan
+equivalent, and a script swaps them for the kit's scan flop after floorplan.
+That flop has only an inverted output, so the data invert at each stage of a
+chain. The first stage of the reset synchroniser ends no chain.
+
+LVT is the primary flavour. SLVT is used on critical paths for at most 32% of
+the cells.
+
+
+Size estimate
+=============
+
+=================================  ===========
+Part at ``LANE_SAMPLES`` = 2       Cells
+=================================  ===========
+18 sample units and the lanes      15,000
+Line caches and crossbar           4,000
+``fit``                            6,000
+``apply``                          9,000
+Loaders, queues and control        6,000
+Hold delay cells at SRAM inputs    1,500
+Total                              about 41,500
+=================================  ===========
+
+The lanes and the fit take about half of this estimate, less than the two thirds
+that the requirements assume. A larger ``LANE_SAMPLES`` moves the share toward
+two thirds.
+
+``LANE_SAMPLES`` is set after the first synthesis to the value from 2 to 4 whose
+cell count comes nearest 50,000. The value 1 is excluded, because a 16x16 block
+would then take over 400 cycles. If 2 already exceeds 50,000, the planned size
+is corrected and the function is kept. A larger value is not logic added to
+reach a size, since the search time falls in proportion. At 3 the template rows
+of 8, 16 and 32 samples do not divide evenly, and the last group of each row is
+partly idle.
+
+================  ================  ==========================
+``LANE_SAMPLES``  Cells             16x16 search, cycles
+================  ================  ==========================
+2                 to be measured    about 220
+3                 to be measured    about 170
+4                 to be measured    120 to 130
+================  ================  ==========================
+
+
+Cached-memory arrangement
+=========================
+
+The window path follows the cached-memory architecture of section 2 of "Area
+Efficient 128-point FFT Processor using Mixed Radix 4-2 for OFDM Applications"
+(K. Umapathy and D. Rajaveerappa, IJERA vol. 2 issue 5, 2012). There a small
+register cache between a single-port main memory and the computation element
+lets memory accesses overlap computation, and efficiency depends on keeping the
+two in balance. In Aloe-LIC the single-port window banks are the main memory,
+the two halves of each line cache take the place of the register pair, and the
+nine lanes are the shared arithmetic. One half is consumed while the other is
+filled, which hides the bank reads behind the lanes' work. At ``LANE_SAMPLES`` =
+2 a lane row consumes two samples of its line a cycle while the bank delivers
+four. At 4 the two are equal, and any lost read cycle shows in the round time.
+
+Section 3 of the same paper adds a double buffer so that the processor does not
+wait for data, and keeps single-port memories because a dual-port SRAM takes
+about twice the area. The two window sets serve the same purpose here, since one
+set is loaded and fitted while the other is searched.
+
+
+Measured figures
+================
+
+The figures below come from the runs named beside them.
+
+===============================================  ====================  ==============
+Figure                                           Run                   Value
+===============================================  ====================  ==============
+``cycles_per_block``, 16x16 with chroma          Testbench, workload   to be measured
+``dependent_cycles_per_block``                   Testbench, dependent  to be measured
+Cells and cell area at the chosen LANE_SAMPLES   Synthesis             to be measured
+Worst setup slack at SS, both modes              Sign-off timing       to be measured
+Worst hold slack at FF, both modes               Sign-off timing       to be measured
+Clock insertion delay and skew, every corner     Sign-off timing       to be measured
+Hold delay cells at SRAM inputs                  Routed run            to be measured
+Worst static IR drop per rail                    Sign-off power grid   to be measured
+SLVT share of cells                              Routed run            to be measured
+Scan chain length                                Scan insertion        to be measured
+===============================================  ====================  ==============

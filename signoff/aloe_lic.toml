@@ -1,0 +1,37 @@
+# Aloe-LIC sign-off configuration
+
+include = "signoff/aloe_lic.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/aloe_lic/base/1_synth.v"
+odb = "build/flow/results/asap7/aloe_lic/base/6_final.odb"
+gds = "build/flow/results/asap7/aloe_lic/base/6_final.gds"
+
+# Functional mode at 1.0 GHz
+[[mode]]
+name = "func"
+sdc = ["constraints/aloe_lic_func.sdc"]
+
+# Scan shift at 200 MHz
+[[mode]]
+name = "shift"
+sdc = ["constraints/aloe_lic_shift.sdc"]
+
+# Window banks, with the project's own model
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macro_models/fakeram_256x64.sv"]
+
+# Template slots, with the project's own model
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macro_models/fakeregfile_128x64.sv"]
+
+# Scan chains stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained by the flow after global placement; scan_out is tied low in the RTL"

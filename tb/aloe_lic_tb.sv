@@ -1,0 +1,857 @@
+// Aloe-LIC testbench
+
+module aloe_lic_tb;
+
+  localparam int CMD_BITS   = 12;
+  localparam int BLOCK_BITS = 11;
+  localparam int NBR_BITS   = 14;
+  localparam int WIN_BITS   = 16;
+  localparam int PRED_BITS  = 15;
+
+  localparam int MC_LATENCY   = 600;
+  localparam int IDLE_LIMIT   = 4000;
+  localparam int DRAIN_CYCLES = 100;
+  localparam int PROGRESS_BLOCKS = 8;
+  localparam int TARGET_CYCLES_PER_BLOCK = 256;
+
+  localparam int NBR_FREE      = 0;
+  localparam int NBR_DEPENDENT = 1;
+  localparam int NBR_DEADLINE  = 2;
+
+  localparam int PRED_FREE     = 0;
+  localparam int PRED_AFTER_MV = 1;
+  localparam int PRED_MC       = 2;
+
+  localparam int RESET_FIRST   = 0;
+  localparam int RESET_MID     = 1;
+  localparam int RESET_IDLE    = 2;
+  localparam int RESET_STALLED = 3;
+
+  localparam logic [1:0] READY_ALWAYS = 2'd0;
+  localparam logic [1:0] READY_RANDOM = 2'd1;
+  localparam logic [1:0] READY_BURSTS = 2'd2;
+
+  // Clock
+
+  real         period_ns = 1.0;
+  logic        core_clk = 1'b1;
+  logic [31:0] cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    forever begin
+      #(period_ns * 0.5ns);
+      core_clk = ~core_clk;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Design under test
+
+  logic         rst_n = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  logic         cmd_valid;
+  logic         cmd_ready;
+  logic [63:0]  cmd_data;
+  logic         nbr_valid;
+  logic         nbr_ready;
+  logic [127:0] nbr_data;
+  logic         win_valid;
+  logic         win_ready;
+  logic [127:0] win_data;
+  logic         pred_in_valid;
+  logic         pred_in_ready;
+  logic [127:0] pred_in_data;
+  logic         pred_out_valid;
+  logic         pred_out_ready;
+  logic [127:0] pred_out_data;
+  logic         mv_valid;
+  logic         mv_ready;
+  logic [31:0]  mv_data;
+
+  aloe_lic dut (
+    .core_clk       (core_clk),
+    .rst_n          (rst_n),
+    .cmd_valid      (cmd_valid),
+    .cmd_ready      (cmd_ready),
+    .cmd_data       (cmd_data),
+    .nbr_valid      (nbr_valid),
+    .nbr_ready      (nbr_ready),
+    .nbr_data       (nbr_data),
+    .win_valid      (win_valid),
+    .win_ready      (win_ready),
+    .win_data       (win_data),
+    .pred_in_valid  (pred_in_valid),
+    .pred_in_ready  (pred_in_ready),
+    .pred_in_data   (pred_in_data),
+    .pred_out_valid (pred_out_valid),
+    .pred_out_ready (pred_out_ready),
+    .pred_out_data  (pred_out_data),
+    .mv_valid       (mv_valid),
+    .mv_ready       (mv_ready),
+    .mv_data        (mv_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // Case streams
+
+  logic [63:0]  cmd_mem      [1 << CMD_BITS];
+  logic [127:0] nbr_mem      [1 << NBR_BITS];
+  logic [127:0] win_mem      [1 << WIN_BITS];
+  logic [127:0] pred_in_mem  [1 << PRED_BITS];
+  logic [31:0]  mv_mem       [1 << BLOCK_BITS];
+  logic [127:0] pred_out_mem [1 << PRED_BITS];
+  logic [63:0]  block_mem    [1 << BLOCK_BITS];
+  logic [31:0]  meta         [7];
+
+  logic [31:0]  nbr_prefix  [(1 << BLOCK_BITS) + 1];
+  logic [31:0]  win_prefix  [(1 << BLOCK_BITS) + 1];
+  logic [31:0]  pred_prefix [(1 << BLOCK_BITS) + 1];
+
+  logic [31:0]  cmd_words = 0;
+  logic [31:0]  blocks = 0;
+  logic [31:0]  nbr_beats = 0;
+  logic [31:0]  win_beats = 0;
+  logic [31:0]  pred_in_beats = 0;
+  logic [31:0]  mv_words = 0;
+  logic [31:0]  pred_out_beats = 0;
+
+  // Run settings
+
+  string        test_name;
+  string        case_name;
+  logic [31:0]  seed = 1;
+  logic [6:0]   input_gap = 0;
+  int           nbr_rule = NBR_FREE;
+  int           pred_rule = PRED_FREE;
+  logic [1:0]   mv_mode = READY_ALWAYS;
+  logic [6:0]   mv_low = 0;
+  logic [15:0]  mv_long_min = 1;
+  logic [15:0]  mv_long_max = 1;
+  logic [15:0]  mv_high_max = 1;
+  logic [1:0]   pred_mode = READY_ALWAYS;
+  logic [6:0]   pred_low = 0;
+  logic [15:0]  pred_long_min = 1;
+  logic [15:0]  pred_long_max = 1;
+  logic [15:0]  pred_high_max = 1;
+  logic         mv_hold = 1'b0;
+  logic         pred_hold = 1'b0;
+  logic         restart = 1'b0;
+  logic         spare_beats = 1'b0;
+  logic         armed = 1'b0;
+  logic         finished = 1'b0;
+  logic [31:0]  watchdog_limit = 100000;
+  logic [31:0]  block_count = 0;
+
+  // Input drivers
+
+  logic [31:0]  cmd_fetch;
+  logic [31:0]  nbr_fetch;
+  logic [31:0]  win_fetch;
+  logic [31:0]  pred_in_fetch;
+  logic [63:0]  cmd_word;
+  logic [127:0] nbr_word;
+  logic [127:0] win_word;
+  logic [127:0] pred_in_word;
+  logic [31:0]  cmd_taken;
+  logic [31:0]  nbr_taken;
+  logic [31:0]  win_taken;
+  logic [31:0]  pred_in_taken;
+  logic [31:0]  nbr_limit;
+  logic [31:0]  pred_in_limit;
+
+  assign cmd_word     = cmd_mem[cmd_fetch[CMD_BITS-1:0]];
+  assign nbr_word     = nbr_mem[nbr_fetch[NBR_BITS-1:0]];
+  assign win_word     = win_mem[win_fetch[WIN_BITS-1:0]];
+  assign pred_in_word = pred_in_mem[pred_in_fetch[PRED_BITS-1:0]];
+
+  stream_source #(.WIDTH(64)) cmd_source (
+    .clk         (core_clk),
+    .restart     (restart),
+    .offer_spare (spare_beats),
+    .seed        (seed ^ 32'h0000_1001),
+    .gap_percent (input_gap),
+    .limit       (cmd_words),
+    .fetch_index (cmd_fetch),
+    .fetch_word  (cmd_word),
+    .taken       (cmd_taken),
+    .valid       (cmd_valid),
+    .data        (cmd_data),
+    .ready       (cmd_ready)
+  );
+
+  stream_source #(.WIDTH(128)) nbr_source (
+    .clk         (core_clk),
+    .restart     (restart),
+    .offer_spare (spare_beats),
+    .seed        (seed ^ 32'h0000_2002),
+    .gap_percent (input_gap),
+    .limit       (nbr_limit),
+    .fetch_index (nbr_fetch),
+    .fetch_word  (nbr_word),
+    .taken       (nbr_taken),
+    .valid       (nbr_valid),
+    .data        (nbr_data),
+    .ready       (nbr_ready)
+  );
+
+  stream_source #(.WIDTH(128)) win_source (
+    .clk         (core_clk),
+    .restart     (restart),
+    .offer_spare (spare_beats),
+    .seed        (seed ^ 32'h0000_3003),
+    .gap_percent (input_gap),
+    .limit       (win_beats),
+    .fetch_index (win_fetch),
+    .fetch_word  (win_word),
+    .taken       (win_taken),
+    .valid       (win_valid),
+    .data        (win_data),
+    .ready       (win_ready)
+  );
+
+  stream_source #(.WIDTH(128)) pred_in_source (
+    .clk         (core_clk),
+    .restart     (restart),
+    .offer_spare (spare_beats),
+    .seed        (seed ^ 32'h0000_4004),
+    .gap_percent (input_gap),
+    .limit       (pred_in_limit),
+    .fetch_index (pred_in_fetch),
+    .fetch_word  (pred_in_word),
+    .taken       (pred_in_taken),
+    .valid       (pred_in_valid),
+    .data        (pred_in_data),
+    .ready       (pred_in_ready)
+  );
+
+  // Output checkers
+
+  logic [31:0]  mv_index;
+  logic [31:0]  mv_packets;
+  logic         mv_end;
+  logic [31:0]  mv_errors;
+  logic         mv_allow;
+  logic [31:0]  pred_out_index;
+  logic [31:0]  pred_out_packets;
+  logic [31:0]  pred_out_word;
+  logic         pred_out_end;
+  logic [31:0]  pred_out_errors;
+  logic         pred_out_allow;
+  logic [31:0]  pred_out_length;
+  logic [31:0]  mv_expected;
+  logic [127:0] pred_out_expected;
+
+  assign mv_expected       = mv_mem[mv_index[BLOCK_BITS-1:0]];
+  assign pred_out_expected = pred_out_mem[pred_out_index[PRED_BITS-1:0]];
+  assign pred_out_length   = {16'd0, block_mem[pred_out_packets[BLOCK_BITS-1:0]][31:16]};
+
+  stream_sink #(.NAME("mv"), .WIDTH(32)) mv_sink (
+    .clk            (core_clk),
+    .cycle          (cycle),
+    .restart        (restart),
+    .armed          (armed),
+    .seed           (seed ^ 32'h0000_5005),
+    .mode           (mv_mode),
+    .low_percent    (mv_low),
+    .long_min       (mv_long_min),
+    .long_max       (mv_long_max),
+    .high_max       (mv_high_max),
+    .allow          (mv_allow),
+    .expected_count (mv_words),
+    .packet_length  (32'd1),
+    .expected_index (mv_index),
+    .expected_word  (mv_expected),
+    .packet         (mv_packets),
+    .word           (),
+    .packet_end     (mv_end),
+    .errors         (mv_errors),
+    .ready          (mv_ready),
+    .valid          (mv_valid),
+    .data           (mv_data)
+  );
+
+  stream_sink #(.NAME("pred_out"), .WIDTH(128)) pred_out_sink (
+    .clk            (core_clk),
+    .cycle          (cycle),
+    .restart        (restart),
+    .armed          (armed),
+    .seed           (seed ^ 32'h0000_6006),
+    .mode           (pred_mode),
+    .low_percent    (pred_low),
+    .long_min       (pred_long_min),
+    .long_max       (pred_long_max),
+    .high_max       (pred_high_max),
+    .allow          (pred_out_allow),
+    .expected_count (pred_out_beats),
+    .packet_length  (pred_out_length),
+    .expected_index (pred_out_index),
+    .expected_word  (pred_out_expected),
+    .packet         (pred_out_packets),
+    .word           (pred_out_word),
+    .packet_end     (pred_out_end),
+    .errors         (pred_out_errors),
+    .ready          (pred_out_ready),
+    .valid          (pred_out_valid),
+    .data           (pred_out_data)
+  );
+
+  // Neighbor release order
+
+  logic [31:0] nbr_open;
+
+  assign nbr_open = nbr_rule == NBR_DEPENDENT ? pred_out_packets + 1 :
+                    nbr_rule == NBR_DEADLINE  ? mv_packets + 2 :
+                                                blocks;
+  assign nbr_limit = nbr_prefix[nbr_open > blocks ? blocks[BLOCK_BITS:0] : nbr_open[BLOCK_BITS:0]];
+
+  // Motion compensation model
+
+  logic [31:0] pred_delivered = 0;
+  logic [31:0] mv_take_cycle = 0;
+  logic [31:0] pred_open;
+  logic        mc_waited;
+
+  assign mc_waited = cycle - mv_take_cycle >= MC_LATENCY;
+  assign pred_open = pred_rule == PRED_FREE     ? blocks :
+                     pred_rule == PRED_AFTER_MV ? mv_packets :
+                     mv_packets == 0            ? 32'd0 :
+                     mc_waited                  ? mv_packets :
+                                                  mv_packets - 1;
+  assign pred_in_limit  = pred_prefix[pred_open[BLOCK_BITS:0]];
+  assign mv_allow       = !mv_hold && (pred_rule != PRED_MC || mv_packets == pred_delivered);
+  assign pred_out_allow = !pred_hold;
+
+  always @(posedge core_clk) begin
+    if (restart) begin
+      pred_delivered <= 0;
+    end else if (pred_delivered < blocks && pred_in_taken >= pred_prefix[pred_delivered[BLOCK_BITS:0] + 1]) begin
+      pred_delivered <= pred_delivered + 1;
+    end
+
+    if (mv_valid === 1'b1 && mv_ready) begin
+      mv_take_cycle <= cycle;
+    end
+  end
+
+  // Count cycles with a beat waiting on each port
+
+  logic [31:0] cmd_waits = 0;
+  logic [31:0] nbr_waits = 0;
+  logic [31:0] win_waits = 0;
+  logic [31:0] pred_in_waits = 0;
+  logic [31:0] mv_waits = 0;
+  logic [31:0] pred_out_waits = 0;
+
+  always @(posedge core_clk) begin
+    if (armed) begin
+      cmd_waits <= cmd_waits + {31'd0, cmd_valid && !cmd_ready};
+      nbr_waits <= nbr_waits + {31'd0, nbr_valid && !nbr_ready};
+      win_waits <= win_waits + {31'd0, win_valid && !win_ready};
+      pred_in_waits <= pred_in_waits + {31'd0, pred_in_valid && !pred_in_ready};
+      mv_waits <= mv_waits + {31'd0, mv_valid === 1'b1 && !mv_ready};
+      pred_out_waits <= pred_out_waits + {31'd0, pred_out_valid === 1'b1 && !pred_out_ready};
+    end
+  end
+
+  // Block end times and progress
+
+  logic [31:0] pred_end_cycle [1 << BLOCK_BITS];
+  logic [31:0] last_activity = 0;
+
+  always @(posedge core_clk) begin
+    if (pred_out_end) begin
+      pred_end_cycle[pred_out_packets[BLOCK_BITS-1:0]] <= cycle;
+      if ((pred_out_packets + 1) % PROGRESS_BLOCKS == 0 || pred_out_packets + 1 == blocks) begin
+        $display("cycle %0d: %0d of %0d blocks done", cycle, pred_out_packets + 1, blocks);
+      end
+    end
+
+    if (restart || (cmd_valid && cmd_ready) || (nbr_valid && nbr_ready) || (win_valid && win_ready) ||
+        (pred_in_valid && pred_in_ready) || (mv_valid && mv_ready) || (pred_out_valid && pred_out_ready)) begin
+      last_activity <= cycle;
+    end
+  end
+
+  // Errors and run end
+
+  logic [5:0]  port_flags;
+
+  assign port_flags = {cmd_ready, nbr_ready, win_ready, pred_in_ready, mv_valid, pred_out_valid};
+
+  logic [31:0] bench_errors = 0;
+  logic [31:0] total_errors;
+  logic [31:0] first_error_cycle = 0;
+
+  assign total_errors = bench_errors + mv_errors + pred_out_errors;
+
+  // Count errors at the falling edge, after the checkers have updated
+  task automatic finish_run();
+    logic [31:0] errors;
+    if (!finished) begin
+      finished = 1'b1;
+      @(negedge core_clk);
+      errors = bench_errors + mv_errors + pred_out_errors;
+      $display("cycle %0d: test %0s finished with %0d errors", cycle, test_name, errors);
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL");
+      end
+      $finish(0);
+    end
+
+    // Hold the caller, which would otherwise run on to the end of the time step
+    forever @(negedge core_clk);
+  endtask
+
+  task automatic fail_run(input string message);
+    report_error(message);
+    finish_run();
+  endtask
+
+  task automatic report_error(input string message);
+    if (!finished) begin
+      $display("ERROR cycle %0d: %0s", cycle, message);
+      bench_errors = bench_errors + 1;
+    end
+  endtask
+
+  // Watch for hangs and stop soon after the first error
+  always @(posedge core_clk) begin
+    if (cycle >= watchdog_limit) begin
+      fail_run($sformatf("watchdog: no end after %0d cycles", watchdog_limit));
+    end
+
+    if (armed && cycle - last_activity > IDLE_LIMIT) begin
+      fail_run($sformatf("watchdog: no transfer on any port for %0d cycles", IDLE_LIMIT));
+    end
+
+    if (total_errors != 0 && first_error_cycle == 0) begin
+      first_error_cycle = cycle;
+    end
+
+    if (first_error_cycle != 0 && cycle > first_error_cycle + 50) begin
+      finish_run();
+    end
+  end
+
+  // Check port handshake registers for unknowns
+  always @(posedge core_clk) begin
+    if (armed && $isunknown(port_flags)) begin
+      report_error($sformatf("unknown handshake: cmd_ready %b nbr_ready %b win_ready %b pred_in_ready %b mv_valid %b pred_out_valid %b",
+                             cmd_ready, nbr_ready, win_ready, pred_in_ready, mv_valid, pred_out_valid));
+    end
+  end
+
+  // Case loading
+
+  task automatic load_file(input string path);
+    int file;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail_run($sformatf("cannot open %0s", path));
+    end
+    $fclose(file);
+  endtask
+
+  task automatic check_capacity(input string name, input logic [31:0] count, input int bits);
+    if (count > (1 << bits)) begin
+      fail_run($sformatf("%0s holds %0d words, more than the bench's %0d", name, count, 1 << bits));
+    end
+  endtask
+
+  task automatic check_block(input int index);
+    logic [63:0] command;
+    int          width;
+    int          height;
+    int          nbr_given;
+    int          win_given;
+    int          pred_given;
+    int          nbr_needed;
+    int          win_needed;
+    int          pred_needed;
+
+    command = cmd_mem[block_mem[index][CMD_BITS-1:0]];
+    width = command[33:32] == 2'd0 ? 8 : command[33:32] == 2'd1 ? 16 : 32;
+    height = command[35:34] == 2'd0 ? 8 : command[35:34] == 2'd1 ? 16 : 32;
+    nbr_given = int'(block_mem[index][63:48]);
+    win_given = int'(block_mem[index][47:32]);
+    pred_given = int'(block_mem[index][31:16]);
+    nbr_needed = (width + height + 2 * (width / 8) + 2 * (height / 8) + 1) / 2;
+    win_needed = (18 * ((width + 17) / 4) + 18 * ((height + 17) / 4) + 2 * (width / 8) + 2 * (height / 8) + 1) / 2;
+    pred_needed = 3 * width * height / 16;
+
+    if (command[63:62] != 2'd0 || (index > 0 && block_mem[index][15:0] <= block_mem[index - 1][15:0]) ||
+        nbr_given != nbr_needed || win_given != win_needed || pred_given != pred_needed) begin
+      fail_run($sformatf("case block %0d (%0dx%0d, command %h) has packet beats %0d %0d %0d, the formats give %0d %0d %0d",
+                         index, width, height, command, nbr_given, win_given, pred_given,
+                         nbr_needed, win_needed, pred_needed));
+    end
+  endtask
+
+  task automatic load_case(input string name);
+    string       folder;
+    logic [31:0] nbr_sum;
+    logic [31:0] win_sum;
+    logic [31:0] pred_sum;
+
+    folder = {"tests/cases/", name, "/"};
+    load_file({folder, "meta.hex"});
+    $readmemh({folder, "meta.hex"}, meta);
+    cmd_words      = meta[0];
+    blocks         = meta[1];
+    nbr_beats      = meta[2];
+    win_beats      = meta[3];
+    pred_in_beats  = meta[4];
+    mv_words       = meta[5];
+    pred_out_beats = meta[6];
+
+    // Refuse cases that do not fit
+    check_capacity("cmd.hex", cmd_words, CMD_BITS);
+    check_capacity("blocks.hex", blocks, BLOCK_BITS);
+    check_capacity("nbr.hex", nbr_beats, NBR_BITS);
+    check_capacity("win.hex", win_beats, WIN_BITS);
+    check_capacity("pred_in.hex", pred_in_beats, PRED_BITS);
+    check_capacity("mv.hex", mv_words, BLOCK_BITS);
+    check_capacity("pred_out.hex", pred_out_beats, PRED_BITS);
+
+    // Read the streams
+    load_file({folder, "cmd.hex"});
+    load_file({folder, "nbr.hex"});
+    load_file({folder, "win.hex"});
+    load_file({folder, "pred_in.hex"});
+    load_file({folder, "mv.hex"});
+    load_file({folder, "pred_out.hex"});
+    load_file({folder, "blocks.hex"});
+    $readmemh({folder, "cmd.hex"}, cmd_mem);
+    $readmemh({folder, "nbr.hex"}, nbr_mem);
+    $readmemh({folder, "win.hex"}, win_mem);
+    $readmemh({folder, "pred_in.hex"}, pred_in_mem);
+    $readmemh({folder, "mv.hex"}, mv_mem);
+    $readmemh({folder, "pred_out.hex"}, pred_out_mem);
+    $readmemh({folder, "blocks.hex"}, block_mem);
+
+    // Build packet offsets and cross-check the counts
+    nbr_sum = 0;
+    win_sum = 0;
+    pred_sum = 0;
+    for (int i = 0; i < blocks; i++) begin
+      nbr_prefix[i] = nbr_sum;
+      win_prefix[i] = win_sum;
+      pred_prefix[i] = pred_sum;
+      nbr_sum = nbr_sum + {16'd0, block_mem[i][63:48]};
+      win_sum = win_sum + {16'd0, block_mem[i][47:32]};
+      pred_sum = pred_sum + {16'd0, block_mem[i][31:16]};
+    end
+    nbr_prefix[blocks] = nbr_sum;
+    win_prefix[blocks] = win_sum;
+    pred_prefix[blocks] = pred_sum;
+
+    // Check every packet length against its block command
+    for (int i = 0; i < blocks; i++) begin
+      check_block(i);
+    end
+
+    if (nbr_sum != nbr_beats || win_sum != win_beats || pred_sum != pred_in_beats ||
+        pred_sum != pred_out_beats || mv_words != blocks || blocks == 0) begin
+      fail_run($sformatf("case %0s: blocks.hex (nbr %0d win %0d pred %0d) disagrees with meta.hex",
+                         name, nbr_sum, win_sum, pred_sum));
+    end
+
+    $display("case %0s: %0d command words, %0d blocks, beats nbr %0d win %0d pred_in %0d pred_out %0d",
+             name, cmd_words, blocks, nbr_beats, win_beats, pred_in_beats, pred_out_beats);
+  endtask
+
+  // Cut the case after its first count blocks
+  task automatic keep_blocks(input logic [31:0] count);
+    if (count != 0 && count < blocks) begin
+      cmd_words = {16'd0, block_mem[count][15:0]};
+      nbr_beats = nbr_prefix[count];
+      win_beats = win_prefix[count];
+      pred_in_beats = pred_prefix[count];
+      pred_out_beats = pred_prefix[count];
+      mv_words = count;
+      blocks = count;
+      $display("playing the first %0d blocks: %0d command words", blocks, cmd_words);
+    end
+  endtask
+
+  // Run settings per test
+
+  task automatic configure();
+    case_name = "workload";
+    if (test_name == "workload" || test_name == "config") begin
+      case_name = test_name;
+    end else if (test_name == "stalls") begin
+      input_gap = 25;
+      mv_mode = READY_RANDOM;
+      mv_low = 33;
+      pred_mode = READY_RANDOM;
+      pred_low = 33;
+    end else if (test_name == "dependent") begin
+      nbr_rule = NBR_DEPENDENT;
+      pred_rule = PRED_AFTER_MV;
+    end else if (test_name == "deadline") begin
+      nbr_rule = NBR_DEADLINE;
+    end else if (test_name == "mc_latency") begin
+      pred_rule = PRED_MC;
+      block_count = 12;
+    end else if (test_name == "reset") begin
+      case_name = "reset";
+    end else if (test_name == "sizes") begin
+      case_name = "sizes";
+      input_gap = 20;
+      mv_mode = READY_RANDOM;
+      mv_low = 20;
+      pred_mode = READY_RANDOM;
+      pred_low = 20;
+    end else if (test_name == "mv_backpressure") begin
+      mv_mode = READY_BURSTS;
+      mv_long_min = 30;
+      mv_long_max = 400;
+      mv_high_max = 60;
+    end else if (test_name == "pred_backpressure") begin
+      pred_mode = READY_BURSTS;
+      pred_long_min = 30;
+      pred_long_max = 400;
+      pred_high_max = 120;
+    end else if (test_name == "long_stall") begin
+      block_count = 16;
+      mv_mode = READY_BURSTS;
+      mv_long_min = 200;
+      mv_long_max = 700;
+      mv_high_max = 150;
+      pred_mode = READY_BURSTS;
+      pred_long_min = 200;
+      pred_long_max = 700;
+      pred_high_max = 150;
+    end else begin
+      fail_run($sformatf("unknown test %0s", test_name));
+    end
+  endtask
+
+  // Reset with exact port cycles
+
+  int         reset_count = 0;
+
+  function automatic string flag_names(input logic [5:0] flags);
+    string names;
+    names = "";
+    if (flags[5] !== 1'b0) names = {names, " cmd_ready"};
+    if (flags[4] !== 1'b0) names = {names, " nbr_ready"};
+    if (flags[3] !== 1'b0) names = {names, " win_ready"};
+    if (flags[2] !== 1'b0) names = {names, " pred_in_ready"};
+    if (flags[1] !== 1'b0) names = {names, " mv_valid"};
+    if (flags[0] !== 1'b0) names = {names, " pred_out_valid"};
+    return names;
+  endfunction
+
+  function automatic string port_names(input logic [5:0] flags);
+    string names;
+    names = "";
+    if (flags[5] === 1'b1) names = {names, " cmd"};
+    if (flags[4] === 1'b1) names = {names, " nbr"};
+    if (flags[3] === 1'b1) names = {names, " win"};
+    if (flags[2] === 1'b1) names = {names, " pred_in"};
+    if (flags[1] === 1'b1) names = {names, " mv"};
+    if (flags[0] === 1'b1) names = {names, " pred_out"};
+    return names;
+  endfunction
+
+  // Edge 0 is the first rising edge that samples rst_n low and edge r the
+  // first that samples it high again. The loop stands at the falling edge
+  // before each rising edge e, so port_flags shows what edge e samples.
+  task automatic pulse_reset(input int low_edges, input int kind);
+    logic [5:0] idle_flags;
+    logic [5:0] offered;
+    logic [5:0] sample;
+
+    // Offer a spare beat on every finished input stream, so that every
+    // port has a transfer pending while the reset takes effect.
+    @(negedge core_clk);
+    if (kind == RESET_MID) begin
+      spare_beats = 1'b1;
+      repeat (2) @(negedge core_clk);
+    end
+
+    rst_n = 1'b0;
+    reset_count = reset_count + 1;
+    idle_flags = port_flags;
+    offered = {cmd_valid, nbr_valid, win_valid, pred_in_valid, mv_ready, pred_out_ready};
+    $display("cycle %0d: reset %0d, rst_n low for %0d edges, transfers offered on%0s", cycle, reset_count,
+             low_edges, port_names(offered));
+    if (kind == RESET_MID && offered !== 6'b111111) begin
+      report_error($sformatf("reset %0d: bench offered no transfer on%0s", reset_count, port_names(~offered)));
+    end
+
+    for (int e = 0; e <= low_edges + 5; e++) begin
+      if (e == low_edges) begin
+        rst_n = 1'b1;
+      end
+      restart = e == 4;
+      if (e == 4) begin
+        spare_beats = 1'b0;
+      end
+      if (e == 4 && kind == RESET_FIRST) begin
+        armed = 1'b1;
+      end
+      if (e == 5 && kind == RESET_STALLED) begin
+        mv_hold = 1'b0;
+        pred_hold = 1'b0;
+      end
+
+      sample = port_flags;
+      if (e >= 4 && e <= low_edges + 4 && sample !== 6'b0) begin
+        report_error($sformatf("reset %0d edge %0d: high or unknown during reset:%0s",
+                               reset_count, e, flag_names(sample)));
+      end
+      if (kind == RESET_IDLE && e <= 3 && sample !== idle_flags) begin
+        report_error($sformatf("reset %0d edge %0d: idle ports changed before edge 4:%0s",
+                               reset_count, e, flag_names(sample ^ idle_flags)));
+      end
+      if (e == low_edges + 5) begin
+        $display("cycle %0d: reset %0d, ready at edge r+5 on%0s", cycle, reset_count,
+                 port_names({sample[5:2], 2'b00}));
+        if (cmd_ready !== 1'b1) begin
+          report_error($sformatf("reset %0d edge %0d: cmd_ready not high in the first cycle after reset",
+                                 reset_count, e));
+        end
+        if (kind == RESET_IDLE && sample[5:2] !== idle_flags[5:2]) begin
+          report_error($sformatf("reset %0d edge %0d: readies differ from their idle values:%0s",
+                                 reset_count, e, flag_names({sample[5:2] ^ idle_flags[5:2], 2'b00})));
+        end
+      end
+
+      @(negedge core_clk);
+    end
+    restart = 1'b0;
+  endtask
+
+  // Pass completion
+
+  task automatic wait_pass();
+    while (mv_index < mv_words || pred_out_index < pred_out_beats) begin
+      @(posedge core_clk);
+    end
+    repeat (DRAIN_CYCLES) @(posedge core_clk);
+
+    if (cmd_taken != cmd_words || nbr_taken != nbr_beats || win_taken != win_beats ||
+        pred_in_taken != pred_in_beats) begin
+      report_error($sformatf("inputs left untaken: cmd %0d of %0d, nbr %0d of %0d, win %0d of %0d, pred_in %0d of %0d",
+                             cmd_taken, cmd_words, nbr_taken, nbr_beats, win_taken, win_beats,
+                             pred_in_taken, pred_in_beats));
+    end
+    $display("cycle %0d: all %0d blocks checked", cycle, blocks);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Mean interval between block ends, rounded up
+  function automatic int cycles_per_block(input int skip);
+    int span;
+    int count;
+    span = pred_end_cycle[blocks - 1] - pred_end_cycle[skip];
+    count = blocks - 1 - skip;
+    return (span + count - 1) / count;
+  endfunction
+
+  // Reset sequence
+
+  task automatic run_resets();
+    // Reset in mid-traffic
+    while (mv_packets < 2) @(posedge core_clk);
+    wait_cycles(seed % 64);
+    pulse_reset(6, RESET_MID);
+    wait_pass();
+
+    // Reset the idle unit
+    pulse_reset(3, RESET_IDLE);
+
+    // Apply the shortest reset while both outputs are held
+    while (mv_packets < 1) @(posedge core_clk);
+    mv_hold = 1'b1;
+    pred_hold = 1'b1;
+    while (pred_out_valid !== 1'b1) @(posedge core_clk);
+    wait_cycles(200);
+    $display("cycle %0d: outputs held, pred_out_valid %b pred_in_ready %b", cycle, pred_out_valid,
+             pred_in_ready);
+    pulse_reset(1, RESET_STALLED);
+    wait_pass();
+
+    // Reset as the first packets arrive
+    pulse_reset(1, RESET_IDLE);
+    while (win_taken < 5) @(posedge core_clk);
+    pulse_reset(2, RESET_MID);
+    wait_pass();
+
+    // Reset during the last prediction
+    pulse_reset(2, RESET_IDLE);
+    while (pred_out_index + 20 < pred_out_beats) @(posedge core_clk);
+    pulse_reset(4, RESET_MID);
+    wait_pass();
+  endtask
+
+  // Main sequence
+
+  initial begin
+    int found;
+    int rate;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    found = $value$plusargs("seed=%d", seed);
+    configure();
+    found = $value$plusargs("case=%s", case_name);
+    found = $value$plusargs("blocks=%d", block_count);
+    $display("test %0s, case %0s, seed %0d, clock period %0.3f ns", test_name, case_name, seed, period_ns);
+
+    load_case(case_name);
+    keep_blocks(block_count);
+    watchdog_limit = 20000 + blocks * (test_name == "reset" ? 24000 : 3000);
+    found = $value$plusargs("watchdog=%d", watchdog_limit);
+
+    pulse_reset(8, RESET_FIRST);
+    if (test_name == "reset") begin
+      run_resets();
+    end else begin
+      wait_pass();
+    end
+
+    $display("cycles with a beat waiting: cmd %0d nbr %0d win %0d pred_in %0d mv %0d pred_out %0d",
+             cmd_waits, nbr_waits, win_waits, pred_in_waits, mv_waits, pred_out_waits);
+
+    // Report the block rate
+    if (test_name == "workload" || test_name == "dependent" || test_name == "deadline") begin
+      if (blocks < 6) begin
+        report_error($sformatf("case %0s has too few blocks for a rate", case_name));
+      end else begin
+        rate = cycles_per_block(4);
+        if (test_name == "workload") begin
+          $display("FIGURE cycles_per_block %0d", rate);
+        end else begin
+          $display("FIGURE %0s_cycles_per_block %0d", test_name, rate);
+        end
+        if (test_name == "workload" && rate > TARGET_CYCLES_PER_BLOCK) begin
+          $display("NOTE: %0d cycles per block is above the %0d-cycle target", rate, TARGET_CYCLES_PER_BLOCK);
+        end
+      end
+    end
+
+    finish_run();
+  end
+
+endmodule
