@@ -60,17 +60,18 @@ module apply (
   end
 
   // Position within the block: luma, then Cb, then Cr
-  logic [1:0] wlog;
-  logic [1:0] hlog;
   logic [1:0] component;
   logic [6:0] beat;
   logic [6:0] last_beat;
 
-  assign wlog = param_data[79:78];
-  assign hlog = param_data[81:80];
+  // Register the block size every cycle to keep the parameter mux off the pop path.
+  // It lags a pop by one cycle, which is harmless because the first beat after a pop
+  // is never the last of its component.
   logic [2:0] area_log;
 
-  assign area_log = {1'b0, wlog} + {1'b0, hlog};
+  always_ff @(posedge clk) begin
+    area_log <= {1'b0, param_data[79:78]} + {1'b0, param_data[81:80]};
+  end
   assign last_beat = (component == 2'd0) ? 7'((8'd8 << area_log) - 8'd1) : 7'((8'd2 << area_log) - 8'd1);
   assign param_pop = take & (component == 2'd2) & (beat == last_beat);
 

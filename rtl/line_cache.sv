@@ -1,13 +1,14 @@
 // Search line cache
 
 module line_cache #(
+  parameter int DEPTH = 4,
   parameter int WINDOW = 10
 ) (
   input  logic                   clk,
   input  logic                   stall,
   input  logic                   push,
   input  logic                   push_half,
-  input  logic [1:0]             push_index,
+  input  logic [2:0]             push_index,
   input  logic [3:0][9:0]        push_data,
   input  logic                   pop,
   input  logic                   active_half,
@@ -15,29 +16,44 @@ module line_cache #(
   output logic [WINDOW-1:0][9:0] window
 );
 
-  logic [1:0][3:0][3:0][9:0] words;
-  logic [15:0][9:0]          active_samples;
+  localparam int INDEX_BITS = $clog2(4 * DEPTH);
+
+  logic [1:0][DEPTH-1:0][3:0][9:0] words;
+  logic [4*DEPTH-1:0][9:0]          active_samples;
 
   // Write or shift each word
-  // A half works as a four-word queue. A popped word shifts out at index 0,
-  // and a word pushed in the same cycle lands one index lower.
+  // A half works as a queue of DEPTH words, and a pop shifts it down by one.
+  // The push index is the word count before the pop, so the shift is the
+  // last choice made for each word. The reader never fills a half past
+  // DEPTH, so the top word takes a push only without a shift.
   for (genvar half = 0; half < 2; half++) begin : g_half
-    for (genvar index = 0; index < 4; index++) begin : g_word
-      logic [3:0][9:0] stored;
+    logic shift;
 
-      if (index < 3) begin : g_shift
+    assign shift = pop && active_half == half;
+
+    for (genvar index = 0; index < DEPTH; index++) begin : g_word
+      logic [3:0][9:0] stored;
+      logic            push_here;
+
+      assign push_here = push && push_half == half && push_index == index;
+
+      if (index < DEPTH - 1) begin : g_shift
+        logic push_above;
+
+        assign push_above = push && push_half == half && push_index == index + 1;
+
         always_ff @(posedge clk) begin
           if (!stall) begin
-            if (push && push_half == half && push_index == index) begin
+            if (shift) begin
+              stored <= push_above ? push_data : words[half][index+1];
+            end else if (push_here) begin
               stored <= push_data;
-            end else if (pop && active_half == half) begin
-              stored <= words[half][index+1];
             end
           end
         end
-      end else begin : g_last
+      end else begin : g_top
         always_ff @(posedge clk) begin
-          if (!stall && push && push_half == half && push_index == index) begin
+          if (!stall && push_here) begin
             stored <= push_data;
           end
         end
@@ -51,7 +67,7 @@ module line_cache #(
   assign active_samples = words[active_half];
 
   for (genvar sample = 0; sample < WINDOW; sample++) begin : g_window
-    assign window[sample] = active_samples[4'(offset) + 4'(sample)];
+    assign window[sample] = active_samples[INDEX_BITS'(offset) + INDEX_BITS'(sample)];
   end
 
 endmodule

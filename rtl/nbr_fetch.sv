@@ -37,7 +37,7 @@ module nbr_fetch (
   assign block_take = block_valid & ~active;
   assign accept = nbr_valid & nbr_ready;
 
-  // Words per packet line: four rows, four columns, then the chroma lines
+  // Last word of each line: four rows, four columns, then the chroma lines
   logic [2:0] last_in_line;
 
   always_comb begin

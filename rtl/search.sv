@@ -39,6 +39,13 @@ module search #(
   // container are zero and are not stored.
   localparam int WINDOW = 8 + LANE_SAMPLES;
 
+  // Size the cache halves
+  // A group spans at most four window words. It spans at most two template
+  // words, but with three samples a group can pop one word and need the next
+  // two in the following cycle, so that width keeps a third.
+  localparam int WINDOW_DEPTH = 4;
+  localparam int TEMPLATE_DEPTH = (LANE_SAMPLES == 3) ? 3 : 2;
+
   // Scheduler
   logic            block_take;
   logic            above_available;
@@ -103,11 +110,11 @@ module search #(
   logic                    template_read;
   logic                    window_push;
   logic                    window_push_half;
-  logic [1:0]              window_push_index;
+  logic [2:0]              window_push_index;
   logic                    window_pop;
   logic                    template_push;
   logic                    template_push_half;
-  logic [1:0]              template_push_index;
+  logic [2:0]              template_push_index;
   logic                    template_pop;
   logic                    active_half;
   logic [1:0]              window_phase;
@@ -121,7 +128,9 @@ module search #(
   logic                    round_data;
 
   search_fetch #(
-    .LANE_SAMPLES (LANE_SAMPLES)
+    .LANE_SAMPLES   (LANE_SAMPLES),
+    .WINDOW_DEPTH   (WINDOW_DEPTH),
+    .TEMPLATE_DEPTH (TEMPLATE_DEPTH)
   ) u_fetch (
     .clk                 (clk),
     .rst                 (rst),
@@ -191,6 +200,7 @@ module search #(
     );
 
     line_cache #(
+      .DEPTH  (WINDOW_DEPTH),
       .WINDOW (WINDOW)
     ) u_cache (
       .clk         (clk),
@@ -224,6 +234,7 @@ module search #(
   );
 
   line_cache #(
+    .DEPTH  (TEMPLATE_DEPTH),
     .WINDOW (LANE_SAMPLES)
   ) u_template_cache (
     .clk         (clk),

@@ -12,7 +12,7 @@ module search_compare (
 );
 
   // Lanes in tie order, the centre first, three to a group
-  localparam int ORDER [9] = '{4, 0, 1, 2, 3, 5, 6, 7, 8};
+  localparam logic [35:0] ORDER = {4'd8, 4'd7, 4'd6, 4'd5, 4'd3, 4'd2, 4'd1, 4'd0, 4'd4};
 
   logic             group_valid;
   logic [2:0][17:0] group_sad;
@@ -21,12 +21,15 @@ module search_compare (
 
   // Pick the lowest of three, the earlier on a tie
   function automatic logic [1:0] lowest(input logic [17:0] first, input logic [17:0] second, input logic [17:0] third);
+    logic [1:0] choice;
     if (first <= second && first <= third) begin
-      return 2'd0;
+      choice = 2'd0;
     end else if (second <= third) begin
-      return 2'd1;
+      choice = 2'd1;
+    end else begin
+      choice = 2'd2;
     end
-    return 2'd2;
+    return choice;
   endfunction
 
   // Reduce each group to one lane
@@ -36,8 +39,8 @@ module search_compare (
     logic [1:0]       choice;
 
     for (genvar member = 0; member < 3; member++) begin : g_member
-      assign member_sad[member] = sad[ORDER[3*group+member]];
-      assign member_lane[member] = {2'(ORDER[3*group+member] / 3), 2'(ORDER[3*group+member] % 3)};
+      assign member_sad[member] = sad[ORDER[4*(3*group+member) +: 4]];
+      assign member_lane[member] = {2'(ORDER[4*(3*group+member) +: 4] / 3), 2'(ORDER[4*(3*group+member) +: 4] % 3)};
     end
 
     assign choice = lowest(member_sad[0], member_sad[1], member_sad[2]);

@@ -23,12 +23,15 @@ module search_crossbar #(
   // Position 1 lies one step into the window and position 2 two steps. The
   // stride flags a step of 4 in bit 1 and a step of 2 in bit 0.
   function automatic logic [9:0] pick(input logic [WINDOW-1:0][9:0] window, input int position, input int sample, input logic [1:0] step_flags);
+    logic [9:0] chosen;
     if (step_flags[1]) begin
-      return window[4*position+sample];
+      chosen = window[4*position+sample];
     end else if (step_flags[0]) begin
-      return window[2*position+sample];
+      chosen = window[2*position+sample];
+    end else begin
+      chosen = window[position+sample];
     end
-    return window[position+sample];
+    return chosen;
   endfunction
 
   // Select per lane

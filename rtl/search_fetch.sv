@@ -1,7 +1,9 @@
 // Search fetch and group issue
 
 module search_fetch #(
-  parameter int LANE_SAMPLES = 2
+  parameter int LANE_SAMPLES = 2,
+  parameter int WINDOW_DEPTH = 4,
+  parameter int TEMPLATE_DEPTH = 2
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -28,11 +30,11 @@ module search_fetch #(
   output logic [6:0]              template_address,
   output logic                    window_push,
   output logic                    window_push_half,
-  output logic [1:0]              window_push_index,
+  output logic [2:0]              window_push_index,
   output logic                    window_pop,
   output logic                    template_push,
   output logic                    template_push_half,
-  output logic [1:0]              template_push_index,
+  output logic [2:0]              template_push_index,
   output logic                    template_pop,
   output logic                    active_half,
   output logic [1:0]              window_phase,
@@ -46,8 +48,8 @@ module search_fetch #(
   output logic                    round_data
 );
 
-  // Lines of a round are numbered from 0, the above rows first. Line n uses
-  // cache half n mod 2, and the readers may run one line ahead of the lanes.
+  // Lines of a round are numbered from 0, the above rows first, and line n
+  // uses cache half n mod 2.
   logic [5:0] width;
   logic [5:0] height;
   logic [3:0] line_total;
@@ -86,52 +88,47 @@ module search_fetch #(
     end
   end
 
-  // Window reader
-  logic [3:0]      read_line;
-  logic [3:0]      read_word;
-  logic [2:0][5:0] read_base;
-  logic [1:0]      read_start;
-  logic [3:0]      read_words;
-  logic            read_half;
-  logic            read_incoming;
-  logic            read_leaving;
-  logic            read_room;
-  logic            read_last_word;
-  logic            read_switch;
+  // Hand lines to the cache halves
+  // A line goes to the half of its parity as soon as that half has emptied,
+  // so its first words are read while the line before it is still in use.
+  logic [3:0]      assigned_line;
+  logic [2:0][5:0] assigned_base;
+  logic [1:0]      assigned_start;
+  logic [3:0]      assigned_words;
+  logic [3:0]      line;
+  logic            line_switch;
+  logic            line_ready;
+  logic            line_half;
+  logic            line_left;
+  logic [2:0][5:0] line_base;
+  logic [1:0]      line_start;
+  logic [3:0]      line_words;
   logic [2:0][5:0] rotated_base;
-  logic [2:0][5:0] next_base;
-  logic [1:0]      next_start;
 
-  assign read_half = read_line[0];
-  assign read_incoming = window_pending && (window_pending_half == read_half);
-  assign read_leaving = window_pop && (active_half == read_half);
-  assign read_room = (window_count[read_half] + 3'(read_incoming)) < (3'd4 + 3'(read_leaving));
-  assign window_read = round_run && (read_line < line_total) && (read_line <= group_line + 4'd1) && read_room;
-  assign read_last_word = (read_word == read_words - 4'd1);
-  assign read_switch = above_available && left_available && (read_line == 4'd3);
+  assign line = assigned_line + 4'd1;
+  assign line_half = line[0];
+  assign line_left = !above_available || line[2];
+  assign line_switch = above_available && left_available && (line == 4'd4);
+  assign line_ready = round_run && (line < line_total) && (assigned_line <= group_line);
 
   // Step the bank bases down one row
   // The next row of bank 0 is the old row of bank 2 plus one, four bank rows
   // further on, and banks 1 and 2 take the old rows of banks 0 and 1.
-  assign rotated_base[0] = read_base[2] + 6'd3;
-  assign rotated_base[1] = read_base[0];
-  assign rotated_base[2] = read_base[1];
-  assign next_base = read_switch ? left_base_q : rotated_base;
-  assign next_start = read_switch ? left_word_q : read_start;
+  assign rotated_base[0] = assigned_base[2] + 6'd3;
+  assign rotated_base[1] = assigned_base[0];
+  assign rotated_base[2] = assigned_base[1];
+  assign line_base = line_switch ? left_base_q : rotated_base;
+  assign line_start = line_switch ? left_word_q : assigned_start;
+  assign line_words = line_switch ? left_words_q : assigned_words;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_line <= '0;
-      read_word <= '0;
+      assigned_line <= '0;
     end else if (!stall) begin
       if (round_start) begin
-        read_line <= '0;
-        read_word <= '0;
-      end else if (window_read && read_last_word) begin
-        read_line <= read_line + 4'd1;
-        read_word <= '0;
-      end else if (window_read) begin
-        read_word <= read_word + 4'd1;
+        assigned_line <= '0;
+      end else if (line_ready) begin
+        assigned_line <= line;
       end
     end
   end
@@ -139,64 +136,101 @@ module search_fetch #(
   always_ff @(posedge clk) begin
     if (!stall) begin
       if (round_start) begin
-        read_base <= first_base;
-        read_start <= first_word;
-        read_words <= first_words;
-        for (int bank = 0; bank < 3; bank++) begin
-          window_address[bank] <= {first_base[bank], first_word};
+        assigned_base <= first_base;
+        assigned_start <= first_word;
+        assigned_words <= first_words;
+      end else if (line_ready) begin
+        assigned_base <= line_base;
+        assigned_start <= line_start;
+        assigned_words <= line_words;
+      end
+    end
+  end
+
+  // Load a line into a reader
+  // The round start hands line 0 to half 0, and later lines come from the
+  // sequencer.
+  logic            load;
+  logic            load_half;
+  logic            load_left;
+  logic [1:0]      load_index;
+  logic [2:0][5:0] load_base;
+  logic [1:0]      load_start;
+  logic [3:0]      load_words;
+
+  assign load = round_start || line_ready;
+  assign load_half = round_start ? 1'b0 : line_half;
+  assign load_left = round_start ? !above_available : line_left;
+  assign load_index = round_start ? 2'd0 : line[1:0];
+  assign load_base = round_start ? first_base : line_base;
+  assign load_start = round_start ? first_word : line_start;
+  assign load_words = round_start ? first_words : line_words;
+
+  // Read per cache half
+  // The half of the line in use reads first, the other half takes the
+  // cycles it leaves.
+  logic [1:0][3:0]      window_left;
+  logic [1:0][2:0][7:0] window_pointer;
+  logic [1:0]           window_ready;
+  logic                 window_half;
+  logic [1:0][3:0]      template_left;
+  logic [1:0][6:0]      template_pointer;
+  logic [1:0]           template_ready;
+  logic                 template_half;
+
+  for (genvar half = 0; half < 2; half++) begin : g_reader
+    logic window_room;
+    logic template_room;
+    logic load_here;
+
+    assign window_room = (window_count[half] + 3'(window_push && window_push_half == 1'(half))) < (3'(WINDOW_DEPTH) + 3'(window_pop && active_half == 1'(half)));
+    assign template_room = (template_count[half] + 3'(template_push && template_push_half == 1'(half))) < (3'(TEMPLATE_DEPTH) + 3'(template_pop && active_half == 1'(half)));
+    assign window_ready[half] = (window_left[half] != '0) && window_room;
+    assign template_ready[half] = (template_left[half] != '0) && template_room;
+    assign load_here = load && load_half == 1'(half);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        window_left[half] <= '0;
+        template_left[half] <= '0;
+      end else if (!stall) begin
+        if (load_here) begin
+          window_left[half] <= load_words;
+          template_left[half] <= load_left ? height[5:2] : width[5:2];
+        end else begin
+          window_left[half] <= window_left[half] - 4'(window_read && window_half == 1'(half));
+          template_left[half] <= template_left[half] - 4'(template_read && template_half == 1'(half));
         end
-      end else if (window_read && read_last_word) begin
-        read_base <= next_base;
-        read_start <= next_start;
-        read_words <= read_switch ? left_words_q : read_words;
-        for (int bank = 0; bank < 3; bank++) begin
-          window_address[bank] <= {next_base[bank], next_start};
-        end
-      end else if (window_read) begin
-        for (int bank = 0; bank < 3; bank++) begin
-          window_address[bank] <= window_address[bank] + 8'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!stall) begin
+        if (load_here) begin
+          template_pointer[half] <= {1'b0, load_left, load_index, 3'd0};
+          for (int bank = 0; bank < 3; bank++) begin
+            window_pointer[half][bank] <= {load_base[bank], load_start};
+          end
+        end else begin
+          if (window_read && window_half == 1'(half)) begin
+            for (int bank = 0; bank < 3; bank++) begin
+              window_pointer[half][bank] <= window_pointer[half][bank] + 8'd1;
+            end
+          end
+          if (template_read && template_half == 1'(half)) begin
+            template_pointer[half] <= template_pointer[half] + 7'd1;
+          end
         end
       end
     end
   end
 
-  // Template reader
-  logic [3:0] template_line;
-  logic [2:0] template_word;
-  logic       template_half;
-  logic       template_incoming;
-  logic       template_leaving;
-  logic       template_room;
-  logic       template_left;
-  logic [3:0] template_words;
-  logic       template_last_word;
-
-  assign template_half = template_line[0];
-  assign template_incoming = template_pending && (template_pending_half == template_half);
-  assign template_leaving = template_pop && (active_half == template_half);
-  assign template_room = (template_count[template_half] + 3'(template_incoming)) < (3'd4 + 3'(template_leaving));
-  assign template_read = round_run && (template_line < line_total) && (template_line <= group_line + 4'd1) && template_room;
-  assign template_left = !above_available || template_line[2];
-  assign template_words = template_left ? height[5:2] : width[5:2];
-  assign template_last_word = (4'(template_word) == template_words - 4'd1);
-  assign template_address = {1'b0, template_left, template_line[1:0], template_word};
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      template_line <= '0;
-      template_word <= '0;
-    end else if (!stall) begin
-      if (round_start) begin
-        template_line <= '0;
-        template_word <= '0;
-      end else if (template_read && template_last_word) begin
-        template_line <= template_line + 4'd1;
-        template_word <= '0;
-      end else if (template_read) begin
-        template_word <= template_word + 3'd1;
-      end
-    end
-  end
+  assign window_half = window_ready[active_half] ? active_half : !active_half;
+  assign window_read = window_ready[0] || window_ready[1];
+  assign window_address = window_pointer[window_half];
+  assign template_half = template_ready[active_half] ? active_half : !active_half;
+  assign template_read = template_ready[0] || template_ready[1];
+  assign template_address = template_pointer[template_half];
 
   // Group issue
   logic [5:0] group_length;
@@ -205,6 +239,8 @@ module search_fetch #(
   logic [2:0] group_samples;
   logic [2:0] window_need;
   logic [2:0] template_need;
+  logic [1:0] window_enough;
+  logic [1:0] template_enough;
   logic       window_carry;
   logic       template_carry;
 
@@ -230,7 +266,11 @@ module search_fetch #(
   // sample in use at the window phase.
   assign window_need = 3'(((5'(window_phase) + 5'(step) + 5'(step) + 5'(group_samples) - 5'd1) >> 2) + 5'd1);
   assign template_need = 3'(((4'(template_phase) + 4'(group_samples) - 4'd1) >> 2) + 4'd1);
-  assign group_valid = round_run && (window_count[active_half] >= window_need) && (template_count[active_half] >= template_need);
+  assign window_enough[0] = window_count[0] >= window_need;
+  assign window_enough[1] = window_count[1] >= window_need;
+  assign template_enough[0] = template_count[0] >= template_need;
+  assign template_enough[1] = template_count[1] >= template_need;
+  assign group_valid = round_run && window_enough[active_half] && template_enough[active_half];
   assign group_first = (group_line == 4'd0) && (group_sample == 6'd0);
   assign group_last = group_end && (group_line == line_total - 4'd1);
   assign window_carry = (3'(window_phase) + 3'(LANE_SAMPLES)) >= 3'd4;
@@ -305,7 +345,7 @@ module search_fetch #(
         end
       end
       window_pending <= window_read;
-      window_pending_half <= read_half;
+      window_pending_half <= window_half;
       template_pending <= template_read;
       template_pending_half <= template_half;
     end
@@ -314,10 +354,10 @@ module search_fetch #(
   // Place returning words
   assign window_push = window_pending;
   assign window_push_half = window_pending_half;
-  assign window_push_index = 2'(window_count[window_pending_half] - 3'(window_pop && active_half == window_pending_half));
+  assign window_push_index = window_count[window_pending_half];
   assign template_push = template_pending;
   assign template_push_half = template_pending_half;
-  assign template_push_index = 2'(template_count[template_pending_half] - 3'(template_pop && active_half == template_pending_half));
+  assign template_push_index = template_count[template_pending_half];
 
   // Flag the first word of a round
   always_ff @(posedge clk) begin
