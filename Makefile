@@ -5,8 +5,9 @@ export TMPDIR ?= /tmp
 
 SIGNOFF_CONFIG := signoff/aloe_lic.toml
 JOBS ?= 8
+CI_PLACED := build/flow/results/asap7/aloe_lic/ci/3_3_place_gp.odb
 
-.PHONY: all model model-check bench early signoff ci clean-signoff
+.PHONY: all model model-check bench function early-ci ci signoff
 
 all: bench
 
@@ -17,8 +18,29 @@ model:
 model-check:
 	$(MAKE) -C model check
 
-# Testbench on the RTL, under sign-off
+# Testbench on the RTL
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(JOBS)
 
+# Testbench, coverage and mutants
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(JOBS)
+
+# Constraints and taps on the CI placement
+early-ci:
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED) --out build/signoff/early -j $(JOBS)
+
+# Continuous integration: model cases, function, flow through global placement
+ci:
+	$(MAKE) --no-print-directory model-check
+	$(MAKE) --no-print-directory function
+	$(MAKE) --no-print-directory flow-ci
+	$(MAKE) --no-print-directory early-ci
+
+# Whole flow to GDS, then sign-off and the project's own checks
+signoff: final
+	-signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
+	$(MAKE) --no-print-directory own-checks
+
 include flow/flow.mk
+include scripts/checks.mk

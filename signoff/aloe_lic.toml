@@ -35,3 +35,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by the flow after global placement; scan_out is tied low in the RTL"
+
+# Scan ports in functional mode, at the shift mode's budget
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0, 20]
+output_pct = [0, 20]

@@ -1,0 +1,4 @@
+# Aloe-LIC supply connection
+
+# Connect the supply pins of the buffers that placement and repair have added
+global_connect

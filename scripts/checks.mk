@@ -1,0 +1,36 @@
+# Aloe-LIC own checks
+
+CHECKS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export CHECKS_BUILD ?= $(abspath $(CHECKS_DIR)/../build/checks)
+
+OWN_CHECKS := check-four-state check-scan-shift check-vt-mix check-utilization check-clock-tree check-closure-report
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+# Run every check, one at a time, going on after a failure
+own-checks:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j1 -k $(OWN_CHECKS)
+
+# Look for unknown control outputs after reset in Icarus
+check-four-state:
+	$(CHECKS_DIR)/check_four_state.sh
+
+# Shift a pattern through the 16 chains of the final netlist
+check-scan-shift:
+	python3 $(CHECKS_DIR)/check_scan_shift.py
+
+# Count the SLVT share of the final database
+check-vt-mix:
+	$(CHECKS_DIR)/run_openroad.sh vt_mix $(CHECKS_DIR)/check_vt_mix.tcl 10
+
+# Check the outline and the starting utilization
+check-utilization:
+	$(CHECKS_DIR)/run_openroad.sh utilization $(CHECKS_DIR)/check_utilization.tcl 10
+
+# Measure insertion delay and skew at SS, TT and FF
+check-clock-tree:
+	$(CHECKS_DIR)/check_clock_tree.sh
+
+# Write the closure report of the stall, reset and broadcast nets
+check-closure-report:
+	python3 $(CHECKS_DIR)/check_closure_report.py
