@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/aloe_lic.toml
 JOBS ?= 8
 CI_PLACED := build/flow/results/asap7/aloe_lic/ci/3_3_place_gp.odb
 
-.PHONY: all model model-check bench function early-ci ci signoff
+.PHONY: all model model-check bench function early-ci ci signoff picture
 
 all: bench
 
@@ -44,3 +44,10 @@ signoff: final
 
 include flow/flow.mk
 include scripts/checks.mk
+
+# Layout picture of the placed design, by unit
+picture:
+	mkdir -p build/checks
+	ODB=build/flow/results/asap7/aloe_lic/base/3_place.odb BOXES=build/checks/boxes.txt \
+		openroad -exit -no_init scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/checks/boxes.txt runs/aloe_lic_placed.png

@@ -559,12 +559,16 @@ of 8, 16 and 32 samples do not divide evenly, and the last group of each row is
 partly idle.
 
 ================  ================  ==========================
-``LANE_SAMPLES``  Cells             16x16 search, cycles
+``LANE_SAMPLES``  Cells (run 001)   16x16 search, cycles
 ================  ================  ==========================
-2                 to be measured    about 220
-3                 to be measured    about 170
-4                 to be measured    120 to 130
+2                 82,858            227
+3                 96,025            195
+4                 105,334           185
 ================  ================  ==========================
+
+Every value lies above 50,000 cells, so ``LANE_SAMPLES`` is 2 and the size
+estimate is corrected to about 83,000 cells. The search unit (about 30,600
+cells) and the fit (about 14,000) were underestimated.
 
 
 Cached-memory arrangement
@@ -596,14 +600,14 @@ The figures below come from the runs named beside them.
 ===============================================  ====================  ==============
 Figure                                           Run                   Value
 ===============================================  ====================  ==============
-``cycles_per_block``, 16x16 with chroma          Testbench, workload   to be measured
-``dependent_cycles_per_block``                   Testbench, dependent  to be measured
-Cells and cell area at the chosen LANE_SAMPLES   Synthesis             to be measured
-Worst setup slack at SS, both modes              Sign-off timing       to be measured
-Worst hold slack at FF, both modes               Sign-off timing       to be measured
-Clock insertion delay and skew, every corner     Sign-off timing       to be measured
-Hold delay cells at SRAM inputs                  Routed run            to be measured
-Worst static IR drop per rail                    Sign-off power grid   to be measured
-SLVT share of cells                              Routed run            to be measured
-Scan chain length                                Scan insertion        to be measured
+``cycles_per_block``, 16x16 with chroma          Testbench, workload   229
+``dependent_cycles_per_block``                   Testbench, dependent  388
+Cells and cell area at the chosen LANE_SAMPLES   Synthesis, run 002    82,467, 14,799 um2
+Worst setup slack at SS, both modes              Sign-off timing       not yet measured
+Worst hold slack at FF, both modes               Sign-off timing       not yet measured
+Clock insertion delay and skew, every corner     Sign-off timing       not yet measured
+Hold delay cells at SRAM inputs                  Routed run            not yet measured
+Worst static IR drop per rail                    Sign-off power grid   not yet measured
+SLVT share of cells                              Placed, run 002       4.2%
+Scan chain length                                Scan insertion        599 or 600, run 002
 ===============================================  ====================  ==============

@@ -1,0 +1,15 @@
+=========
+Flow runs
+=========
+
+One row per run that decided something. Slack is at SS for setup and FF for
+hold, in ps. Area is the standard-cell and macro area in um2.
+
+=====  ========  ================  ==========  =========  ========  ==========  =========  ======  ======================================
+Run    Commit    Stage reached     WNS         TNS        Hold      Overflow    DRC        Area    Record
+=====  ========  ================  ==========  =========  ========  ==========  =========  ======  ======================================
+001    dfad368   synthesis         not timed   not timed  not run   not run     not run    14,827  ``001-lane-samples.rst``
+002    dfad368   placement         -1.8        -32        clean     not run     not run    14,799  ``002-placement.rst``
+=====  ========  ================  ==========  =========  ========  ==========  =========  ======  ======================================
+
+Run 002 includes the extra 60 ps of pre-tree setup uncertainty.
