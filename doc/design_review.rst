@@ -157,4 +157,6 @@ and the testbench run or sign-off check that covers it.
      - Minor
      - A neighbor packet must be complete at least the fit time before the
        previous block's search ends.
-     - deadline
+     - deadline (each 16x16 neighbor packet starts 125 cycles after the
+       previous refined vector leaves, the latest start that meets the
+       deadline; its rate is held to 256 cycles)

@@ -42,3 +42,8 @@ name = ["scan_*"]
 modes = ["func"]
 input_pct = [0, 20]
 output_pct = [0, 20]
+
+# Block rate with neighbor packets held to the latest start that meets the deadline
+[[goal]]
+figure = "bench_deadline_cycles_per_block"
+max = 256

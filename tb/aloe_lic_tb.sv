@@ -14,6 +14,11 @@ module aloe_lic_tb;
   localparam int PROGRESS_BLOCKS = 8;
   localparam int TARGET_CYCLES_PER_BLOCK = 256;
 
+  // Hold a 16x16 neighbor packet back to the latest start that meets the deadline.
+  // The search of block N takes 227 cycles from about the time vector N-1 leaves,
+  // the fit 57 and the packet 40, so packet N+1 may start 130 cycles after it.
+  localparam int NBR_DEADLINE_DELAY = 125;
+
   localparam int NBR_FREE      = 0;
   localparam int NBR_DEPENDENT = 1;
   localparam int NBR_DEADLINE  = 2;
@@ -309,16 +314,16 @@ module aloe_lic_tb;
   // Neighbor release order
 
   logic [31:0] nbr_open;
+  logic [31:0] mv_take_cycle = 0;
 
   assign nbr_open = nbr_rule == NBR_DEPENDENT ? pred_out_packets + 1 :
-                    nbr_rule == NBR_DEADLINE  ? mv_packets + 2 :
+                    nbr_rule == NBR_DEADLINE  ? (mv_packets == 0 || cycle - mv_take_cycle >= NBR_DEADLINE_DELAY ? mv_packets + 2 : mv_packets + 1) :
                                                 blocks;
   assign nbr_limit = nbr_prefix[nbr_open > blocks ? blocks[BLOCK_BITS:0] : nbr_open[BLOCK_BITS:0]];
 
   // Motion compensation model
 
   logic [31:0] pred_delivered = 0;
-  logic [31:0] mv_take_cycle = 0;
   logic [31:0] pred_open;
   logic        mc_waited;
 
