@@ -24,6 +24,7 @@ commit da3a061 (flow).
 |---|---|---|---|
 | Block rate, 16x16 with chroma | at most 256 cycles | 229 cycles | bench `workload`, `make bench` |
 | Dependent neighbors | reported | 388 cycles | bench `dependent` |
+| Block rate at the neighbor deadline | at most 256 cycles | 229 cycles | bench `deadline` |
 | Clock | 1.0 GHz, setup at SS, hold at FF | placed WNS -1.8 ps at SS with 60 ps extra margin; not routed | run 002 |
 | Clock insertion and skew | at most 350 ps and 80 ps | open: the first tree was not balanced between gated and free branches | none yet |
 | Outline | 3:2, taller than wide, 52% start | 142.56 x 211.68 um die, 51.96% | run 002 |
@@ -33,7 +34,7 @@ commit da3a061 (flow).
 | Scan | 16 balanced chains, 200 MHz shift | 16 chains of 599 or 600 flops | run 002 |
 | Static IR drop | at most 3% per rail | not run | none yet |
 | Size | about 50,000 cells, ceiling 100,000 | 82,467 synthesized cells at `LANE_SAMPLES` = 2 | run 001 |
-| Testbench, coverage, mutants | pass | pass (lines and branches over 90%) | `make function` |
+| Testbench, coverage, mutants | pass | pass: lines and branches over 90%, 30 of 30 and 20 of 20 mutants caught | `make function` |
 
 ## What is closed and what is open
 
@@ -57,8 +58,6 @@ Open:
   samples off, part of the motion is folded into the LIC offset, and the search
   then often stops short of the true displacement. The reference model shows
   this on synthetic data. It follows the specified order of fit and search.
-- One mutant survives in the testbench run (a reset value in the search fetch
-  unit that is overwritten before use). The mutant bars are met.
 
 ## Using the repository
 
