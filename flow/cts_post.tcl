@@ -2,69 +2,160 @@
 
 set block [ord::get_db_block]
 
-# Tell whether a clock net comes from the clock port through buffers and inverters only
-proc ungated {net} {
-    while {![llength [$net getBTerms]]} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
-            return 0
-        }
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal]} {
-                set net [$iterm getNet]
-            }
-        }
-    }
-    return 1
+proc late_arrival {iterm} {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    return [get_property $pin arrival_max_rise]
 }
 
-# Hang each SRAM clock pin on the nearest leaf of the ungated register tree
-# A leaf behind a clock gate would stop the SRAM with the gate, so only leaves that are fed straight from core_clk
-# and drive flops qualify.
-set leaves {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} continue
-    set input ""
-    set output ""
+proc output_net {inst} {
     foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-            set input [$iterm getNet]
-        } elseif {[$iterm isOutputSignal]} {
-            set output [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
         }
     }
-    if {$input eq "" || $output eq "" || ![ungated $input]} continue
-    foreach load [$output getITerms] {
-        if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
-            lappend leaves [list $output {*}[$inst getLocation]]
-            break
-        }
-    }
+    return NULL
 }
-puts "Clock tree: [llength $leaves] ungated register leaves"
-foreach entry $::sram_clock_pins {
-    lassign $entry iterm root_net
+
+# Collect the clock pins of the registers and SRAMs behind a clock pin
+proc clock_sinks {iterm} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|ICG)} $master]} {
+        return [list $iterm]
+    }
+    set net [output_net $inst]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    set sinks {}
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+            lappend sinks {*}[clock_sinks $load]
+        }
+    }
+    return $sinks
+}
+
+proc mean_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set sum [expr {$sum + [late_arrival $iterm]}]
+    }
+    return [expr {$sum / [llength $iterms]}]
+}
+
+proc pin_center {iterm} {
     set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set nearest $root_net
-    set best -1
-    foreach leaf $leaves {
-        lassign $leaf net leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best < 0 || $distance < $best} {
-            set best $distance
-            set nearest $net
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Walk the ungated tree from the port and note where a pin can hang
+# Every pin of it that feeds a buffer or a flop is a tap, and the flops' mean arrival is the target.
+proc find_taps {skip} {
+    set ::taps {}
+    set free_sinks {}
+    set nets [list [[ord::get_db_block] findNet core_clk]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [lsearch -exact $skip $iterm] >= 0} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                set output [output_net $inst]
+                if {$output eq "NULL"} continue
+                lappend nets $output
+            } elseif {[string match SDFH* $master] || [string match DFF* $master]} {
+                lappend free_sinks $iterm
+            } else {
+                continue
+            }
+            lassign [pin_center $iterm] x y
+            lappend ::taps [list $net $x $y [late_arrival $iterm]]
         }
     }
-    $iterm connect $nearest
-    puts "Clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$nearest getName]"
+    set ::target [mean_arrival $free_sinks]
+    puts [format "Clock tree: %d ungated flops, mean arrival %.1f ps, %d taps" [llength $free_sinks] $::target [llength $::taps]]
 }
+
+# Hang each pin on the tap where its own sinks will meet the ungated flops
+# Each micron of stub is counted as 0.15 ps of delay and 0.1 ps of cost, and each pin already on a net
+# as 5 ps, to keep the stubs short and spread the extra load.
+proc hang {pins} {
+    set moves {}
+    array set count {}
+    foreach pin $pins {
+        set sinks [clock_sinks $pin]
+        if {![llength $sinks]} continue
+        set depth [expr {[mean_arrival $sinks] - [late_arrival $pin]}]
+        set wanted [expr {$::target - $depth}]
+        lassign [pin_center $pin] x y
+        set best ""
+        set best_cost 0
+        foreach tap $::taps {
+            lassign $tap net tap_x tap_y arrival
+            set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / 1000.0}]
+            set cost [expr {abs($arrival + 0.15 * $distance - $wanted) + 0.1 * $distance}]
+            if {[info exists count($net)]} {
+                set cost [expr {$cost + 5.0 * $count($net)}]
+            }
+            if {$best eq "" || $cost < $best_cost} {
+                set best $net
+                set best_cost $cost
+            }
+        }
+        incr count($best)
+        lappend moves [list $pin $best]
+        puts [format "Clock tree: %s/%s wants %.1f ps, on %s" [[$pin getInst] getName] [[$pin getMTerm] getName] $wanted [$best getName]]
+    }
+    foreach move $moves {
+        lassign $move pin net
+        $pin disconnect
+        $pin connect $net
+    }
+}
+
+# Buffer each SRAM clock pin
+# The macro pin loads 25 fF, which would slow every flop on a shared leaf, so each SRAM gets a BUFx12 of its own.
+set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sram_pins {}
+foreach entry $::sram_clock_pins {
+    set iterm [lindex $entry 0]
+    set name "clkbuf_sram_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"
+    regsub -all {[^A-Za-z0-9_]} $name _ name
+    set buffer [odb::dbInst_create $block $sram_buffer $name]
+    set net [odb::dbNet_create $block clknet_[string range $name 7 end]]
+    $net setSigType CLOCK
+    lassign [pin_center $iterm] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $iterm connect $net
+    [$buffer findITerm Y] connect $net
+    lappend sram_pins [$buffer findITerm A]
+}
+
+# Time the tree as built
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+find_taps {}
+
+# Start each SRAM buffer on its nearest tap, then move it
+foreach pin $sram_pins {
+    lassign [pin_center $pin] x y
+    set best ""
+    foreach tap $::taps {
+        lassign $tap net tap_x tap_y arrival
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $pin connect $best
+}
+estimate_parasitics -placement
+find_taps $sram_pins
+hang $sram_pins
 
 # Read the constraints again against the built tree
 set ::clock_tree_built 1

@@ -10,8 +10,10 @@ Run    Commit    Stage reached     WNS         TNS        Hold      Overflow    
 =====  ========  ================  ==========  =========  ========  ==========  =========  ======  ======================================
 001    dfad368   synthesis         not timed   not timed  not run   not run     not run    14,827  ``001-lane-samples.rst``
 002    dfad368   placement         -1.8        -32        clean     not run     not run    14,799  ``002-placement.rst``
+003    dfad368   clock tree        -27.7       not run    +7.5      not run     not run    n/a     ``003-clock-tree.rst``
 004    dfad368   global route      -21.5       -99        clean     0           not run    n/a     ``004-first-tree-global-route.rst``
 =====  ========  ================  ==========  =========  ========  ==========  =========  ======  ======================================
 
-Run 002 includes the extra 60 ps of pre-tree setup uncertainty. Run 004 gives
+Run 002 includes the extra 60 ps of pre-tree setup uncertainty. Runs 003 and 004 give
 the flow's own figures after the tree and global route, not sign-off figures.
+Run 004 used the tree scripts from before run 003's changes.
