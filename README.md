@@ -16,7 +16,7 @@ apply (green) and the window loader (red).
 **Status: not signed off.** The RTL, testbench, reference model and the flow
 through placement are complete. The clock tree, routing, GDS and the full
 sign-off run are open. The figures below come from commit dfad368 (RTL) and
-commit da3a061 (flow).
+commit da3a061 (flow), and the clock tree figures from run 003.
 
 ## Targets and results
 
@@ -26,7 +26,7 @@ commit da3a061 (flow).
 | Dependent neighbors | reported | 388 cycles | bench `dependent` |
 | Block rate at the neighbor deadline | at most 256 cycles | 229 cycles | bench `deadline` |
 | Clock | 1.0 GHz, setup at SS, hold at FF | placed WNS -1.8 ps at SS with 60 ps extra margin; not routed | run 002 |
-| Clock insertion and skew | at most 350 ps and 80 ps | open: the first tree was not balanced between gated and free branches | none yet |
+| Clock insertion and skew | at most 350 ps and 80 ps | 411 ps and 73 ps at SS, placement parasitics (open) | run 003 |
 | Outline | 3:2, taller than wide, 52% start | 142.56 x 211.68 um die, 51.96% | run 002 |
 | Pin edges | by interface | commands and window on top, the rest on the right, clock and reset at the lower left, scan at the bottom; checked by `scripts/check_floorplan.tcl` | run 002 |
 | Layers | signals M1 to M7, M8 and M9 power | set in the flow; not routed yet | none yet |
@@ -46,9 +46,9 @@ with scan chains, macros, pins and power grid placed by the project's own
 scripts.
 
 Open:
-- The clock tree does not meet insertion and skew yet. Gated branches under
-  the unit clock gates and free branches are not balanced, and the planned M6
-  and M7 trunk is not built.
+- The clock tree does not meet insertion yet: 411 ps at SS against 350, with
+  73 ps of skew, after splitting the large clock gates (run 003). The planned
+  M6 and M7 trunk from the corner port is not built.
 - Routing, GDS, the full `signoff run` in both modes and the project's own
   sign-off scripts on the final database have not run to completion.
 - The size is 82,467 cells against the planned 50,000. The search unit and the
