@@ -27,7 +27,7 @@ commit da3a061 (flow), and the clock tree figures from run 003.
 | Block rate at the neighbor deadline | at most 256 cycles | 229 cycles | bench `deadline` |
 | Clock | 1.0 GHz, setup at SS, hold at FF | placed WNS -1.8 ps at SS with 60 ps extra margin; not routed | run 002 |
 | Clock insertion and skew | at most 350 ps and 80 ps | 411 ps and 73 ps at SS, placement parasitics (open) | run 003 |
-| Outline | 3:2, taller than wide, 52% start | 142.56 x 211.68 um die, 51.96% | run 002 |
+| Outline | 3:2, taller than wide, 52% start | core 138.24 x 207.36 um (3:2), die 142.56 x 211.68 um (1.485, open); 51.96% from the synthesized netlist, 54.4% once scan flops and taps are in (open) | run 002, `make check-utilization` |
 | Pin edges | by interface | commands and window on top, the rest on the right, clock and reset at the lower left, scan at the bottom; checked by `scripts/check_floorplan.tcl` | run 002 |
 | Layers | signals M1 to M7, M8 and M9 power | set in the flow; not routed yet | none yet |
 | Vt mix | SLVT at most 32% of cells | 4.2% after placement | run 002 |
@@ -50,7 +50,11 @@ Open:
   73 ps of skew, after splitting the large clock gates (run 003). The planned
   M6 and M7 trunk from the corner port is not built.
 - Routing, GDS, the full `signoff run` in both modes and the project's own
-  sign-off scripts on the final database have not run to completion.
+  sign-off scripts on the final database have not run to completion. Detailed
+  routing of run 004 was still running when these figures were taken.
+- The die is not exactly 3:2 (the core is), and the starting utilization
+  counts 52% before the scan swap and 54.4% after it. The project's
+  utilization check fails on both and they are listed in `signoff/pending`.
 - The size is 82,467 cells against the planned 50,000. The search unit and the
   fit are larger than estimated (run 001). `LANE_SAMPLES` stays at 2, the
   value nearest the plan, and the size estimate is corrected.
