@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 
 work=${CHECKS_BUILD:-build/checks}
 export CHECK_ODB=${CLOCK_TREE_ODB:-build/flow/results/asap7/aloe_lic/base/6_final.odb}
+unset CHECK_SPEF
 [ -z "${CLOCK_TREE_SPEF:-}" ] || export CHECK_SPEF=$CLOCK_TREE_SPEF
 mkdir -p "$work"
 command -v openroad >/dev/null || { echo "CHECK clock_tree FAIL: openroad not found"; exit 1; }

@@ -27,6 +27,9 @@ def run_corner(corner, odb, work):
     if os.path.exists(table):
         os.remove(table)
     environment = dict(os.environ, CHECK_CORNER=corner, CHECK_ODB=odb, CLOSURE_TABLE=table)
+    environment.pop("CHECK_SPEF", None)
+    if os.environ.get("CLOSURE_SPEF"):
+        environment["CHECK_SPEF"] = os.environ["CLOSURE_SPEF"]
     command = ["timeout", "1800", "openroad", "-exit", "-no_init", "-no_splash", "-threads", "3", "scripts/closure_corner.tcl"]
     verdict = None
     with open(log, "w") as out:
