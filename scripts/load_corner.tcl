@@ -64,7 +64,9 @@ if {$spef_file ne ""} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $flow_home/platforms/asap7/rcx_patterns.rules
     write_spef $cache_file
-    set parasitics "extracted"
+    file delete [$block getName].totCap
+    read_spef $cache_file
+    set parasitics "extracted ([file tail $cache_file])"
 } elseif {[info exists allow_estimate] && $allow_estimate} {
     puts "$check_name: the database is not routed, so parasitics are estimated from placement"
     source $flow_home/platforms/asap7/setRC.tcl

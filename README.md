@@ -52,6 +52,10 @@ Open:
 - Routing, GDS, the full `signoff run` in both modes and the project's own
   sign-off scripts on the final database have not run to completion. Detailed
   routing of run 004 was still running when these figures were taken.
+- Synthesis merged the per-lane-row copies of the broadcast registers: the
+  netlist has 10 `scale_row`, 16 `offset_row` and 20 `current_row` flops where
+  the RTL has 30, 48 and 60, so the planned fanout split is lost until the
+  copies are kept. The closure report script found this on the tree database.
 - The die is not exactly 3:2 (the core is), and the starting utilization
   counts 52% before the scan swap and 54.4% after it. The project's
   utilization check fails on both and they are listed in `signoff/pending`.
