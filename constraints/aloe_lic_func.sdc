@@ -19,7 +19,10 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
 }
 
 # Set drive and load
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# Timing views leave the driver out, because write_timing_model would add its delay to every arc.
+if {![info exists ::views_without_drivers] || !$::views_without_drivers} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 8 [all_outputs]
 
 # Derate cells and nets

@@ -9,7 +9,11 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)'
-FLOW_BASE = $(ORFS) FLOW_VARIANT=base
+FLOW_VARIANT ?= base
+FLOW_BASE = $(ORFS) FLOW_VARIANT=$(FLOW_VARIANT)
+
+# Each stage runs again only when the content of its inputs changes, since a fresh checkout gives every file a new date.
+STAGE = python3 $(FLOW_DIR)/stage.py --work $(FLOW_WORK) --variant $(FLOW_VARIANT)
 
 # CI places in a variant of its own, without timing-driven global placement and stage metrics, to keep within its time.
 FLOW_CI = $(ORFS) FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0 SKIP_REPORT_METRICS=1
@@ -18,23 +22,22 @@ FLOW_CI_RESULTS := $(FLOW_WORK)/results/asap7/aloe_lic/ci
 .PHONY: synth floorplan place cts route final flow-check flow-ci
 
 synth:
-	$(FLOW_BASE) synth
-	ln -sf 1_2_yosys.v $(FLOW_WORK)/results/asap7/aloe_lic/base/1_synth.v
+	$(STAGE) synth -- $(ORFS)
 
 floorplan: synth
-	$(FLOW_BASE) floorplan
+	$(STAGE) floorplan -- $(ORFS)
 
 place: floorplan
-	$(FLOW_BASE) place
+	$(STAGE) place -- $(ORFS)
 
 cts: place
-	$(FLOW_BASE) cts
+	$(STAGE) cts -- $(ORFS)
 
 route: cts
-	$(FLOW_BASE) route
+	$(STAGE) route -- $(ORFS)
 
 final: route
-	$(FLOW_BASE) finish
+	$(STAGE) final -- $(ORFS)
 
 # Check the placed design against its constraints, floorplan and scan targets
 flow-check:

@@ -5,7 +5,7 @@ export CHECKS_BUILD ?= $(abspath $(CHECKS_DIR)/../build/checks)
 
 OWN_CHECKS := check-four-state check-scan-shift check-vt-mix check-utilization check-clock-tree check-closure-report
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks check-faults $(OWN_CHECKS)
 
 # Run every check, one at a time, going on after a failure
 own-checks:
@@ -34,3 +34,11 @@ check-clock-tree:
 # Write the closure report of the stall, reset and broadcast nets
 check-closure-report:
 	python3 $(CHECKS_DIR)/check_closure_report.py
+
+# Plant one fault for each check and expect each check to fail on it
+FAULT_RESULTS := build/flow/results/asap7/aloe_lic/base
+FAULT_ODB ?= $(FAULT_RESULTS)/6_final.odb
+FAULT_FLOORPLAN_ODB ?= $(FAULT_RESULTS)/2_floorplan.odb
+
+check-faults:
+	FAULT_ODB=$(FAULT_ODB) FAULT_FLOORPLAN_ODB=$(FAULT_FLOORPLAN_ODB) $(CHECKS_DIR)/check_faults.sh

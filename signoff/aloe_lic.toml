@@ -36,6 +36,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by the flow after global placement; scan_out is tied low in the RTL"
 
+# Reset input
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_ctrl.u_sync.meta"]
+modes = ["func"]
+reason = "rst_n is asynchronous at the pin and reaches only the two-stage synchroniser in reset_ctrl, whose output feeds the registered reset copies"
+
 # Scan ports in functional mode, at the shift mode's budget
 [[timing.port]]
 name = ["scan_*"]
