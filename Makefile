@@ -37,17 +37,25 @@ ci:
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory early-ci
 
-# Whole flow to GDS, then sign-off and the project's own checks
+# Whole flow to GDS, then sign-off, the project's own checks and their faults, and the hand-off views
+# Every step runs, and the target fails at the end if any of them failed.
 signoff: final
-	-signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
-	$(MAKE) --no-print-directory own-checks
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory check-faults || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	exit $$status
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/views.mk
 
-# Layout picture of the placed design, by unit
+# Layout picture by unit, of the final database unless PICTURE_STAGE names another
+PICTURE_STAGE ?= 6_final
+
 picture:
 	mkdir -p build/checks
-	ODB=build/flow/results/asap7/aloe_lic/base/3_place.odb BOXES=build/checks/boxes.txt \
+	ODB=$(FLOW_RESULTS)/$(PICTURE_STAGE).odb BOXES=build/checks/boxes.txt \
 		openroad -exit -no_init scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py build/checks/boxes.txt runs/aloe_lic_placed.png

@@ -13,22 +13,54 @@ time the macro in the decoder top.
 Hand-off views
 ==============
 
-===========================  ===================================================
-View                         Notes
-===========================  ===================================================
-GDS                          Full layout with the SRAM macros
-LEF abstract                 Outline, pins, supply pins on M9, obstructions
-Liberty                      One view per corner, each written in its own
-                             session so that the fast view keeps its own
-                             clock-to-output
-Final netlist                With scan flops and stitched chains
-SPEF                         One per extraction corner
-SDC                          ``func`` (1.0 ns) and ``shift`` (5.0 ns)
-===========================  ===================================================
+``make views`` writes the views of the routed block into ``build/views/``.
+Each view is made from the flow's final database, or copied from its final
+GDS, and is written again only when its own input changes. The step ends with
+a list of the views and their sizes.
 
-The SRAM timing views are typical only, so any figure that rests on them,
-including the macro's Liberty arcs at SS and FF, is an estimate. The closure
-report that comes with the views gives the measured figures.
+====================  =======================================================
+View                  How it is made
+====================  =======================================================
+``aloe_lic.gds``      The flow's final GDS, copied.
+``aloe_lic.lef``      OpenROAD's abstract. Signal pins are on M4 and M5, and
+                      VDD and VSS are the M9 straps. Every layer that the
+                      block uses is obstructed over the whole outline.
+``aloe_lic.v``        The final netlist with scan flops and stitched chains.
+                      Taps, fill and decap cells are left out.
+``aloe_lic.spef``     Extracted by OpenRCX with the platform's rule set, as
+                      in the flow's final report.
+``aloe_lic_ss.lib``   Timing models written by ``write_timing_model`` at
+``aloe_lic_tt.lib``   SS (0.63 V, 100 C), TT and FF. Each corner has a
+``aloe_lic_ff.lib``   session of its own with only its own libraries, the
+                      extracted parasitics and the propagated clock, so the
+                      fast view keeps its own clock-to-output.
+``aloe_lic.sdc``      The functional constraints as the timer reads them,
+                      written by ``write_sdc``.
+====================  =======================================================
+
+The SDC is written out rather than copied, because the source constraints
+call the sign-off tool's own procedures to find the register nearest the mean
+clock arrival. The written file names that register in every port delay
+(``-reference_pin``), keeps the driver and load of the port table, and reads
+in any SDC timer. It covers the functional mode with ``scan_en`` held low,
+and so do the timing models, in which ``scan_en`` has no arcs.
+
+Note these limits when you time the macro at the top:
+
+- The kit's SRAM timing views are typical only. The block's own timing takes
+  them with a 10% derate, and every figure that rests on them, at any corner,
+  is an estimate.
+- ASAP7 has one RC rule set, so one SPEF serves all three corners and the wire
+  parasitics do not change between the timing models.
+- The timing models are written without a driving cell on any input, the
+  clock included, so their arcs start at the pins. Your own clock driver and
+  input drivers are timed at the top against the pin capacitances of the
+  views.
+- The models hold neither the block's OCV derates nor its clock uncertainty.
+  Apply your own at the top, as for any other macro.
+- The SRAMs have no layout in the kit, so their cells in the GDS are empty.
+
+The closure report that comes with the views gives the measured figures.
 
 
 Clock entry

@@ -59,10 +59,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
-# Build the tree from BUFx16f leaves over clusters of up to 24 flops, with a BUFx24 root.
-# CTS_ARGS replaces CTS_BUF_LIST and the clustering variables, so every flag is given here.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_L \
-                  -buf_list {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+# Build the tree from SLVT BUFx16f leaves over clusters of up to 24 flops, with a BUFx24 root.
+# The LVT tree of the first runs had 411 ps of insertion against 350. CTS_ARGS replaces CTS_BUF_LIST and the
+# clustering variables, so every flag is given here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_SL \
+                  -buf_list {BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} \
                   -sink_clustering_size 24 -sink_clustering_max_diameter 60
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100

@@ -117,7 +117,7 @@ proc hang {pins} {
 
 # Buffer each SRAM clock pin
 # The macro pin loads 25 fF, which would slow every flop on a shared leaf, so each SRAM gets a BUFx12 of its own.
-set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set sram_pins {}
 foreach entry $::sram_clock_pins {
     set iterm [lindex $entry 0]

@@ -17,11 +17,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins held back"
 
-# Split the large clock gates by location
-# A gate over more than 96 flops needs a deep subtree, and the builder then delays every other branch to match
-# it. Each copy keeps the gate's enables and takes one tile of its flops.
+# Split the clock gates by location into groups of one leaf cluster
+# A gate over more than one cluster needs a subtree of its own, and the builder then delays every other branch
+# to match it. Each copy keeps the gate's enables and takes one tile of its flops.
 set block [ord::get_db_block]
-set group_size 96
+set group_size 24
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
     set gated_net [[$gate findITerm GCLK] getNet]
@@ -68,3 +68,14 @@ foreach gate [$block getInsts] {
     }
     puts "Clock tree: [$gate getName] split into [llength $groups] gates"
 }
+
+# Move the clock gates to SLVT like the tree's buffers
+set gate_master [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
+set swapped 0
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+        $gate swapMaster $gate_master
+        incr swapped
+    }
+}
+puts "Clock tree: $swapped clock gates moved to SLVT"

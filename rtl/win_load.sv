@@ -110,6 +110,8 @@ module win_load (
       .clk          (clk),
       .rst          (rst),
       .scan_en      (scan_en),
+      .first_here   (position.bank == bank[1:0]),
+      .second_here  (second.bank == bank[1:0]),
       .push_first   (accept & (position.bank == bank[1:0])),
       .push_second  (accept & (second.bank == bank[1:0])),
       .first_addr   (position.base + {4'b0, position.word}),

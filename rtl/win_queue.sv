@@ -4,6 +4,8 @@ module win_queue (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
+  input  logic        first_here,
+  input  logic        second_here,
   input  logic        push_first,
   input  logic        push_second,
   input  logic [7:0]  first_addr,
@@ -23,9 +25,18 @@ module win_queue (
   logic [2:0]  second_slot;
 
   assign occupancy = write_ptr - read_ptr;
-  assign second_slot = write_ptr[2:0] + {2'b0, push_first};
+  assign second_slot = write_ptr[2:0] + {2'b0, first_here};
 
-  // Store up to two words a cycle, each entry on its own gated clock
+  // Open the one or two slots that the next beat would fill, each on its own gated clock
+  // The gates and the data select follow the registered beat position only, never the port's valid, because a
+  // gate's clock arrives early and the window input leaves little of the cycle. A slot opened without a push
+  // takes a word that the write pointer never reaches, and a slot is opened only while it is free.
+  logic first_free;
+  logic second_free;
+
+  assign first_free = occupancy != 4'd8;
+  assign second_free = occupancy + {3'b0, first_here} <= 4'd7;
+
   for (genvar slot = 0; slot < 8; slot++) begin : g_entry
     logic        take_first;
     logic        take_second;
@@ -33,8 +44,8 @@ module win_queue (
     logic [7:0]  stored_addr;
     logic [63:0] stored_data;
 
-    assign take_first = push_first & (write_ptr[2:0] == slot[2:0]);
-    assign take_second = push_second & (second_slot == slot[2:0]);
+    assign take_first = first_here & first_free & (write_ptr[2:0] == slot[2:0]);
+    assign take_second = second_here & second_free & (second_slot == slot[2:0]);
 
     clock_gate u_clock_gate (
       .clk       (clk),

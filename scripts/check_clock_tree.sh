@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 work=${CHECKS_BUILD:-build/checks}
-export CHECK_ODB=${CLOCK_TREE_ODB:-build/flow/results/asap7/aloe_lic/base/6_final.odb}
+export CHECK_ODB=${CLOCK_TREE_ODB:-${FLOW_RESULTS:-build/flow/results/asap7/aloe_lic/base}/6_final.odb}
 unset CHECK_SPEF
 [ -z "${CLOCK_TREE_SPEF:-}" ] || export CHECK_SPEF=$CLOCK_TREE_SPEF
 mkdir -p "$work"

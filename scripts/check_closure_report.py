@@ -6,7 +6,7 @@ import subprocess
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
-RESULTS = "build/flow/results/asap7/aloe_lic/base"
+RESULTS = os.environ.get("FLOW_RESULTS", "build/flow/results/asap7/aloe_lic/base")
 STAGES = ["6_final.odb", "5_route.odb", "4_cts.odb", "3_place.odb"]
 CORNERS = {"SS": "0.63 V, 100 C", "FF": "0.77 V, 0 C"}
 

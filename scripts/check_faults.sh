@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-results=build/flow/results/asap7/aloe_lic/base
+results=${FLOW_RESULTS:-build/flow/results/asap7/aloe_lic/base}
 final_odb=${FAULT_ODB:-$results/6_final.odb}
 floorplan_odb=${FAULT_FLOORPLAN_ODB:-$results/2_floorplan.odb}
 work=build/checks/faults

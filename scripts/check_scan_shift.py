@@ -9,7 +9,7 @@ import subprocess
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
-RESULTS = "build/flow/results/asap7/aloe_lic/base"
+RESULTS = os.environ.get("FLOW_RESULTS", "build/flow/results/asap7/aloe_lic/base")
 CHAINS = 16
 BUFFERS = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTERS = re.compile(r"^(INV|CKINV)")

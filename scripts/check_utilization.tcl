@@ -32,7 +32,7 @@ proc design_area {block} {
     return [list $cells $macros $physical]
 }
 
-set results build/flow/results/asap7/aloe_lic/base
+set results [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "build/flow/results/asap7/aloe_lic/base"}]
 set synth_file [expr {[info exists ::env(UTILIZATION_SYNTH_ODB)] ? $::env(UTILIZATION_SYNTH_ODB) : "$results/1_synth.odb"}]
 set floorplan_file [expr {[info exists ::env(UTILIZATION_FLOORPLAN_ODB)] ? $::env(UTILIZATION_FLOORPLAN_ODB) : "$results/2_floorplan.odb"}]
 set placed_file [expr {[info exists ::env(UTILIZATION_PLACED_ODB)] ? $::env(UTILIZATION_PLACED_ODB) : "$results/3_place.odb"}]

@@ -5,7 +5,7 @@ proc finish {verdict} {
     exit [expr {$verdict eq "PASS" ? 0 : 1}]
 }
 
-set results build/flow/results/asap7/aloe_lic/base
+set results [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "build/flow/results/asap7/aloe_lic/base"}]
 set odb_file [expr {[info exists ::env(VT_MIX_ODB)] ? $::env(VT_MIX_ODB) : "$results/6_final.odb"}]
 if {![file exists $odb_file]} {
     finish "FAIL: no database at $odb_file"

@@ -2,6 +2,8 @@
 
 CHECKS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export CHECKS_BUILD ?= $(abspath $(CHECKS_DIR)/../build/checks)
+FLOW_VARIANT ?= base
+export FLOW_RESULTS ?= build/flow/results/asap7/aloe_lic/$(FLOW_VARIANT)
 
 OWN_CHECKS := check-four-state check-scan-shift check-vt-mix check-utilization check-clock-tree check-closure-report
 
@@ -36,7 +38,7 @@ check-closure-report:
 	python3 $(CHECKS_DIR)/check_closure_report.py
 
 # Plant one fault for each check and expect each check to fail on it
-FAULT_RESULTS := build/flow/results/asap7/aloe_lic/base
+FAULT_RESULTS := $(FLOW_RESULTS)
 FAULT_ODB ?= $(FAULT_RESULTS)/6_final.odb
 FAULT_FLOORPLAN_ODB ?= $(FAULT_RESULTS)/2_floorplan.odb
 

@@ -36,7 +36,7 @@ foreach net [$block getNets] {
 # Find parasitics no older than the database
 # Sign-off reads the final database, so its SPEF serves that database alone. A SPEF extracted here earlier comes next.
 set spef_file [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
-set final_file build/flow/results/asap7/aloe_lic/base/6_final.odb
+set final_file [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "build/flow/results/asap7/aloe_lic/base"}]/6_final.odb
 if {$spef_file eq "" && [file normalize $odb_file] eq [file normalize $final_file] && [file isdirectory build/signoff/aloe_lic]} {
     foreach candidate [split [exec find build/signoff/aloe_lic -name *.spef] \n] {
         if {$candidate ne "" && [file mtime $candidate] >= [file mtime $odb_file]} {

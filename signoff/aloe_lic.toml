@@ -4,10 +4,14 @@ include = "signoff/aloe_lic.limits.toml"
 design = "design.json"
 patience = 4
 
+# Flow variant whose results are judged
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/aloe_lic/base/1_synth.v"
-odb = "build/flow/results/asap7/aloe_lic/base/6_final.odb"
-gds = "build/flow/results/asap7/aloe_lic/base/6_final.gds"
+synth = "build/flow/results/asap7/aloe_lic/$variant/1_synth.v"
+odb = "build/flow/results/asap7/aloe_lic/$variant/6_final.odb"
+gds = "build/flow/results/asap7/aloe_lic/$variant/6_final.gds"
 
 # Functional mode at 1.0 GHz
 [[mode]]
