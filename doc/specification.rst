@@ -395,7 +395,26 @@ Sum divided by 0.52                   about 21,700
 ====================================  ===============
 
 A 3:2 rectangle of that area is about 120 um wide and 180 um tall. The outline
-is fixed at RTL freeze by the same calculation from the synthesized cell area.
+was fixed at RTL freeze by the same calculation from the synthesized netlist,
+which is larger than planned:
+
+=====================================  ==============
+Item                                   Value
+=====================================  ==============
+Synthesized cells at freeze            82,427
+Standard-cell area                     10,179 um^2
+Macro area                             4,775 um^2
+Core area needed at 52%                28,758 um^2
+Die                                    142.56 x 213.84 um (30,485 um^2)
+Core                                   138.24 x 207.36 um at (2.16, 2.16)
+Starting utilization                   52.17%
+=====================================  ==============
+
+Every edge lies on a 2.16 um grid, which holds whole sites, rows and the tracks
+of M1 to M5, so the die is the smallest 3:2 rectangle on that grid whose core
+holds the cells at 52%. The flow derives these numbers again from the
+synthesized netlist at each floorplan (``flow/outline.tcl``), and the scan flops
+that replace plain flops after synthesis are not counted.
 
 =================================  =============================================
 Area                               Contents
@@ -591,6 +610,17 @@ wait for data, and keeps single-port memories because a dual-port SRAM takes
 about twice the area. The two window sets serve the same purpose here, since one
 set is loaded and fitted while the other is searched.
 
+
+RTL freeze
+==========
+
+The RTL was frozen at commit f28869d, after the first full run through routing
+(run 005) called for two changes: the partial products of ``mult_pipe`` sit in
+registers of their own, and the window write queues open their clock gates from
+the registered beat position rather than from ``win_valid``. The outline above
+is derived from the netlist of that commit. From the freeze on, an RTL change
+needs a reason from a report, a review finding or a failing test, and is
+recorded in the run table.
 
 Measured figures
 ================
