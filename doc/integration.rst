@@ -5,8 +5,7 @@ Aloe-LIC integration notes
 Aloe-LIC is delivered as one hard macro, ``aloe_lic``, with one instance in each
 decoder pipe. Its outline, a 3:2 rectangle taller than wide, is fixed at RTL
 freeze and given by the LEF abstract. Ports, packet formats and reset cycles are
-in
-the interface document, and this note lists what you need to place, connect and
+in the interface document, and this note lists what you need to place, connect and
 time the macro in the decoder top.
 
 

@@ -19,7 +19,7 @@ STAGE = python3 $(FLOW_DIR)/stage.py --work $(FLOW_WORK) --variant $(FLOW_VARIAN
 FLOW_CI = $(ORFS) FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0 SKIP_REPORT_METRICS=1
 FLOW_CI_RESULTS := $(FLOW_WORK)/results/asap7/aloe_lic/ci
 
-.PHONY: synth floorplan place cts route final flow-check flow-ci
+.PHONY: synth floorplan place cts route final eco flow-check flow-ci
 
 synth:
 	$(STAGE) synth -- $(ORFS)
@@ -38,6 +38,18 @@ route: cts
 
 final: route
 	$(STAGE) final -- $(ORFS)
+
+# Repair the last timing misses on the routed database, in a variant of its own, and finish it
+# The ECO reads the final SPEF of FLOW_VARIANT and writes ECO_VARIANT, whose final stage gives the new GDS.
+ECO_VARIANT ?= $(FLOW_VARIANT)_eco
+ECO_SPEF ?= $(FLOW_WORK)/results/asap7/aloe_lic/$(FLOW_VARIANT)/6_final.spef
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/aloe_lic/$(ECO_VARIANT)
+
+eco:
+	$(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) ECO_RESULTS=$(ECO_RESULTS) ECO_SPEF=$(ECO_SPEF) \
+		RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	ln -sf ../$(FLOW_VARIANT)/1_2_yosys.v $(ECO_RESULTS)/1_synth.v
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # Check the placed design against its constraints, floorplan and scan targets
 flow-check:
