@@ -51,11 +51,13 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/views.mk
 
-# Layout picture by unit, of the final database unless PICTURE_STAGE names another
+# Layout pictures of the final database: by unit, and the routing from the GDS
 PICTURE_STAGE ?= 6_final
 
 picture:
 	mkdir -p build/checks
 	ODB=$(FLOW_RESULTS)/$(PICTURE_STAGE).odb BOXES=build/checks/boxes.txt \
 		openroad -exit -no_init scripts/layout_boxes.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py build/checks/boxes.txt runs/aloe_lic_placed.png
+	$(PYTHON_EXE) scripts/layout_picture.py build/checks/boxes.txt runs/aloe_lic_units.png
+	$(PYTHON_EXE) scripts/gds_picture.py $(FLOW_RESULTS)/6_final.gds \
+		$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp runs/aloe_lic_routed.png

@@ -16,6 +16,8 @@ foreach inst [$block getInsts] {
         set unit macro
     } elseif {[string match TAPCELL* [$master getName]]} {
         set unit tap
+    } elseif {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+        continue
     } elseif {![regexp {^(u_[a-z_]+)} [$inst getName] -> unit]} {
         set unit other
     }
