@@ -42,25 +42,28 @@ proc snap {value pitch} {
 # Leave a band under the top edge for win_load above the banks and cmd_unit at the right.
 set top [snap [expr {$core_top - 10.0}] 0.048]
 
-# Place the window banks in three abutting rows at the upper left
-# Bank Ak is mirrored so that its pins face east, and bank Bk faces west across the channel of row k.
+# Place the window banks in three rows at the upper left
+# Bank Ak is mirrored so that its pins face east, and bank Bk faces west across the channel of row k. Rows
+# stand 1.008 um apart, because with abutting rows the lowest read-data pin of each bank lies within the M4
+# spacing of the bank below it, which the router could not mend (run 006).
 set channel [snap 20.0 0.054]
+set row_gap 1.008
 for {set bank 0} {$bank < 3} {incr bank} {
     set bank_a [find_macro fakeram_256x64 u_win_ram_a${bank}*]
     set bank_b [find_macro fakeram_256x64 u_win_ram_b${bank}*]
     set width [microns [[$bank_a getMaster] getWidth]]
     set height [microns [[$bank_a getMaster] getHeight]]
-    set y [expr {$top - ($bank + 1) * $height}]
+    set y [expr {$top - ($bank + 1) * $height - $bank * $row_gap}]
     place_at $bank_a $core_left $y MY
     place_at $bank_b [expr {$core_left + $width + $channel}] $y R0
 }
 
-# Place the template slots flush with the right edge in its upper half, pins facing west
+# Place the template slots flush with the right edge in its upper half, pins facing west, as far apart as the rows
 for {set slot 0} {$slot < 2} {incr slot} {
     set inst [find_macro fakeregfile_128x64 u_tmpl_ram${slot}*]
     set width [microns [[$inst getMaster] getWidth]]
     set height [microns [[$inst getMaster] getHeight]]
-    place_at $inst [expr {$core_right - $width}] [expr {$top - ($slot + 1) * $height}] R0
+    place_at $inst [expr {$core_right - $width}] [expr {$top - ($slot + 1) * $height - $slot * $row_gap}] R0
 }
 
 # Limit cell density in the bank channels
