@@ -111,7 +111,9 @@ def write_stamp(stamps, name, value, items):
             handle.write(f"{key}  {shown}\n")
 
 
-def remove_from(index, folders, stamps):
+def set_aside_from(index, folders, stamps):
+    """Move the results of this stage and every later one into a sibling folder ending in _previous"""
+    moved = 0
     for name, _, _, _, prefixes in STAGES[index:]:
         stamp = os.path.join(stamps, f"{name}.stamp")
         if os.path.exists(stamp):
@@ -119,11 +121,15 @@ def remove_from(index, folders, stamps):
         for folder in folders:
             if not os.path.isdir(folder):
                 continue
+            aside = folder.rstrip("/") + "_previous"
             for entry in os.listdir(folder):
                 if any(entry.startswith(prefix) for prefix in prefixes):
                     path = os.path.join(folder, entry)
                     if os.path.isfile(path) or os.path.islink(path):
-                        os.remove(path)
+                        os.makedirs(aside, exist_ok=True)
+                        os.replace(path, os.path.join(aside, entry))
+                        moved += 1
+    return moved
 
 
 def main():
@@ -163,7 +169,10 @@ def main():
         return
 
     log(f"{name} inputs changed or results missing, running {' '.join(targets)}")
-    remove_from(index, folders, stamps)
+    # Keep the old results beside the new ones, since a later stage may have taken hours
+    moved = set_aside_from(index, folders, stamps)
+    if moved:
+        log(f"{moved} files of {name} and later stages moved to folders ending in _previous")
     for target in targets:
         result = subprocess.run(orfs + [f"FLOW_VARIANT={args.variant}", target])
         if result.returncode != 0:

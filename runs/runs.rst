@@ -12,8 +12,13 @@ Run    Commit    Stage reached     WNS         TNS        Hold      Overflow    
 002    dfad368   placement         -1.8        -32        clean     not run     not run    14,799  ``002-placement.rst``
 003    dfad368   clock tree        -27.7       not run    +7.5      not run     not run    n/a     ``003-clock-tree.rst``
 004    dfad368   global route      -21.5       -99        clean     0           not run    n/a     ``004-first-tree-global-route.rst``
+005    dfad368   detailed route    -22.1       -140       +10.0     0           605 left   n/a     ``005-first-full-pass.rst``
+006    f28869d   detailed route    +0.04       0          +10.0     0           4 left     16,629  ``006-frozen-rtl.rst``
 =====  ========  ================  ==========  =========  ========  ==========  =========  ======  ======================================
 
-Run 002 includes the extra 60 ps of pre-tree setup uncertainty. Runs 003 and 004 give
+Run 002 includes the extra 60 ps of pre-tree setup uncertainty. Runs 003 to 005 give
 the flow's own figures after the tree and global route, not sign-off figures.
-Run 004 used the tree scripts from before run 003's changes.
+Run 004 used the tree scripts from before run 003's changes. Run 005 was stopped in
+detailed routing, so its DRC column gives the router's count when it stopped. Run 006
+gives the flow's global-route figures and the router's count after its last pass;
+its routed database was lost before the final stage.
