@@ -55,8 +55,9 @@ model and its generated cases, the RTL at full size and frozen at f28869d, the
 self-checking testbench with eleven runs (all pass, with coverage and mutants in
 CI), the constraints for the `func` and `shift` modes, the flow with scan
 chains, macros, pins, power grid, clock tree and repair hooks, the content-keyed
-stage runner, the ECO stage, the hand-off views target, and the project's own
-checks with a fault for each. The outline is derived from the frozen netlist:
+stage runner, and the project's own checks with a fault for each. The ECO stage
+and the hand-off views target are written, but neither has run on a final
+database. The outline is derived from the frozen netlist:
 die 142.56 x 213.84 um, core 138.24 x 207.36 um, 52.17% starting utilization.
 
 Open:
