@@ -32,12 +32,15 @@ foreach inst [$block getInsts] {
     set cell_before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair setup, then hold, on the rows without fill
+# Repair slew and capacitance, then setup, then hold, on the rows without fill
+# The routed database holds no global routes, so the global router runs once before its incremental mode.
 remove_fillers
 source $::env(FLOW_SCRIPTS)/route_pre.tcl
+global_route
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_design -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement

@@ -14,6 +14,7 @@ Run    Commit    Stage reached     WNS         TNS        Hold      Overflow    
 004    dfad368   global route      -21.5       -99        clean     0           not run    n/a     ``004-first-tree-global-route.rst``
 005    dfad368   detailed route    -22.1       -140       +10.0     0           605 left   n/a     ``005-first-full-pass.rst``
 006    f28869d   detailed route    +0.04       0          +10.0     0           4 left     16,629  ``006-frozen-rtl.rst``
+007    74cb862   sign-off          -1.9        -3.1       +1.1      0           clean      16,524  ``007-first-signoff.rst``
 =====  ========  ================  ==========  =========  ========  ==========  =========  ======  ======================================
 
 Run 002 includes the extra 60 ps of pre-tree setup uncertainty. Runs 003 to 005 give
@@ -21,4 +22,5 @@ the flow's own figures after the tree and global route, not sign-off figures.
 Run 004 used the tree scripts from before run 003's changes. Run 005 was stopped in
 detailed routing, so its DRC column gives the router's count when it stopped. Run 006
 gives the flow's global-route figures and the router's count after its last pass;
-its routed database was lost before the final stage.
+its routed database was lost before the final stage. Run 007 builds the RTL of f28869d
+with the flow of 74cb862 and gives sign-off figures with extracted parasitics.

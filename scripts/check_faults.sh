@@ -51,7 +51,7 @@ rm -rf "$work/four_state_rtl"
 mkdir -p "$work/four_state_rtl"
 echo "faults: four_state, patching a copy of rtl"
 if cp -r rtl "$work/four_state_rtl/" && patch -s -p1 -d "$work/four_state_rtl" < scripts/faults/four_state_reset.patch; then
-    expect four_state check-four-state "unknown control output" FOUR_STATE_RTL="$work/four_state_rtl/rtl"
+    expect four_state check-four-state "cycles have an unknown control output" FOUR_STATE_RTL="$work/four_state_rtl/rtl"
 else
     echo "FAULT four_state MISSED: the patch does not apply"
     missed+=(four_state)

@@ -69,7 +69,7 @@ max = 256
 name = "four_state_reset"
 patch = "scripts/faults/four_state_reset.patch"
 command = "make FLOW_VARIANT=$variant check-four-state"
-says = "unknown control output"
+says = "cycles have an unknown control output"
 
 # One scan chain cut at a scan input
 [[fault]]

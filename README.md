@@ -7,23 +7,28 @@ component from the block's neighbor samples, and applies them to the
 motion-compensated prediction. It is built as one flat ASAP7 hard macro,
 `aloe_lic`, with one clock, `core_clk`, at 1.0 GHz and eight SRAMs.
 
-![Placed layout, coloured by unit](runs/aloe_lic_placed.png)
+![Final layout, coloured by unit](runs/aloe_lic_units.png)
 
-The picture shows the placed design of run 002: window banks at the upper left
+The picture shows run 007's final database: window banks at the upper left
 (dark), template RAMs at the right edge, search lanes (blue), fit (orange),
-apply (green) and the window loader (red). Run 006 keeps that arrangement on
-the 3:2 die.
+apply (green) and the window loader (red). `runs/aloe_lic_routed.png` shows
+its routing, drawn from the GDS.
 
-**Status: not signed off.** No final database or GDS exists yet, so the full
-`signoff run` has not run. Run 006 took the frozen RTL through detailed routing
-(four violations left), and its routed database was lost before the final
-stage.
+**Status: SIGNOFF OPEN, not signed off.** Run 007 took the frozen RTL to a
+routed GDS, and `signoff run` ran on it in full, in the `func` and `shift`
+modes at SS, TT and FF. Every check passed except two, which stand in
+`signoff/pending`:
 
-The RTL is frozen at commit f28869d. The figures below come from run 006, which
-built that RTL with the flow of the same commit (flow figures at global route,
-estimated parasitics), and from `make function` on that commit. Later commits
-change the checks, documents, ECO stage and pictures, and keep the window-bank
-rows 1.008 um apart (commit 2278a8f).
+- setup in `func` at SS: -1.9 ps on 2 of 20,024 endpoints (TNS -3.1 ps);
+- slew: 123 pins over the 320 ps Liberty limit at SS (87 at TT, 112 at FF),
+  all on seven nets.
+
+The RTL is frozen at commit f28869d. Run 007 built it with the flow of commit
+74cb862 (record `runs/007-first-signoff.rst`). The sign-off figures below come
+from `signoff run signoff/aloe_lic.toml -D variant=base` on run 007's final
+database, with the configuration and pending list of the commit that adds the
+run 007 record; `runs/signoff.csv` holds its recorded figures. The own checks
+and the views ran on the same database.
 
 The design is flat, so it has one level: sign-off times the whole block in one
 session per mode and corner, and no flat-timing script across levels is needed.
@@ -32,54 +37,56 @@ session per mode and corner, and no flat-timing script across levels is needed.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Block rate, 16x16 with chroma | at most 256 cycles | 229 cycles | bench `workload`, `make function` |
-| Dependent neighbors | reported | 388 cycles | bench `dependent` |
-| Block rate at the neighbor deadline | at most 256 cycles | 229 cycles | bench `deadline` |
-| Setup at SS, 1.0 GHz | slack of 0 or more | +0.04 ps after global-route repair, flow figure (TNS 0); not yet timed by sign-off (open) | sign-off, run 006 |
-| Hold at FF | slack of 0 or more | met with the flow's 10 ps margin after global-route repair, flow figure; not yet timed by sign-off (open) | sign-off, run 006 |
-| Clock insertion and skew | at most 350 ps and 80 ps | 355.6 to 458.7 ps at SS, skew 103.1 ps, on the tree database with placement parasitics (open) | `make check-clock-tree`, run 006 |
-| Outline | 3:2, taller than wide, 52% start | die 142.56 x 213.84 um (30,485 um2), core 138.24 x 207.36 um, 52.17% from the frozen netlist | run 006, `make check-utilization` |
-| Pin edges | by interface | commands and window on top, the rest on the right, clock and reset at the lower left, scan at the bottom | run 006, `scripts/check_floorplan.tcl` |
-| Layers | signals M1 to M7, M8 and M9 power | set in the flow (signals M2 to M7 routed, clock M4 to M7); not yet judged on a final database | sign-off `routing`, run 006 |
-| Vt mix | SLVT at most 32% of cells | not measured on a final database (placed run 002: 4.2%) | `make check-vt-mix`, run 006 |
-| Scan | 16 balanced chains, 200 MHz shift | 16 chains of 599 or 600 flops; shift script passed on run 002's placed netlist; not yet run on a final netlist | `make check-scan-shift`, run 006 |
-| Static IR drop | at most 3% per rail | not run (open) | sign-off `ir`, run 006 |
-| Size | about 50,000 cells, ceiling 100,000 | 82,427 synthesized cells at `LANE_SAMPLES` = 2 | run 006 |
-| Testbench, coverage, mutants | pass | pass: 100% of lines and 99.8% of branches, 30 of 30 and 20 of 20 mutants caught | `make function` on f28869d |
-| DRC and LVS | clean | 4 M4 spacing violations left by the router at the abutting bank rows; DRC and LVS decks not run (open) | sign-off `drc`, `lvs`, run 006 |
+| Block rate, 16x16 with chroma | at most 256 cycles | 229 cycles | sign-off `bench`, run 007 |
+| Dependent neighbors | reported | 388 cycles | sign-off `bench` |
+| Block rate at the neighbor deadline | at most 256 cycles | 229 cycles | sign-off `goals` |
+| Setup at SS, 1.0 GHz | slack of 0 or more | -1.9 ps on 2 endpoints in `func` (open); TT, FF and `shift` met | sign-off `slack`, run 007 |
+| Hold at FF | slack of 0 or more | +1.1 ps, met in both modes at every corner | sign-off `slack`, run 007 |
+| Clock insertion and skew | at most 350 ps and 80 ps | SS 291.2 to 347.4 ps, skew 56.2 ps; TT 231.7 to 278.4 ps, 46.7 ps; FF 201.2 to 245.4 ps, 44.2 ps | `make check-clock-tree`, run 007 |
+| Outline | 3:2, taller than wide, 52% start | die 142.56 x 213.84 um (30,485 um2), core 138.24 x 207.36 um, 52.17% from the frozen netlist, placed 54.27% | `make check-utilization`, run 007 |
+| Pin edges | by interface | commands and window on top, the rest on the right, clock and reset at the lower left, scan at the bottom | `scripts/check_floorplan.tcl`, run 006 floorplan (unchanged) |
+| Layers | signals M1 to M7, M8 and M9 power | met: signals on M2 to M7 (clock M4 to M7), 459,098 um | sign-off `routing`, run 007 |
+| Vt mix | SLVT at most 32% of cells | 5.50% (4,740 of 86,245 cells) | `make check-vt-mix`, run 007 |
+| Scan | 16 balanced chains, 200 MHz shift | 16 chains of 599 or 600 flops; the pattern shifts through every chain of the final netlist | `make check-scan-shift`, run 007 |
+| Static IR drop | at most 3% per rail | VDD 14.8 mV (2.11%), VSS 19.5 mV (2.79%), static at the workload power | sign-off `ir`, run 007 |
+| Power | reported | 69.73 mW in the bench workload | sign-off `power`, run 007 |
+| Size | about 50,000 cells, ceiling 100,000 | 82,419 synthesized cells at `LANE_SAMPLES` = 2 | sign-off `size`, run 007 |
+| Testbench, coverage, mutants | pass | pass | sign-off `bench`, `coverage`, `mutants`, run 007 |
+| DRC and LVS | clean | both pass | sign-off `drc`, `lvs`, run 007 |
+| Electrical | Liberty slew and capacitance | 123 pins over the slew limit at SS (open); capacitance met | sign-off `electrical`, run 007 |
 
 ## What is closed and what is open
 
 Closed: the specification and interface documents (`doc/`), the bit-exact C
 model and its generated cases, the RTL at full size and frozen at f28869d, the
 self-checking testbench with eleven runs (all pass, with coverage and mutants in
-CI), the constraints for the `func` and `shift` modes, the flow with scan
-chains, macros, pins, power grid, clock tree and repair hooks, the content-keyed
-stage runner, and the project's own checks with a fault for each. The ECO stage
-and the hand-off views target are written, but neither has run on a final
-database. The outline is derived from the frozen netlist:
-die 142.56 x 213.84 um, core 138.24 x 207.36 um, 52.17% starting utilization.
+CI), the constraints for the `func` and `shift` modes, the flow from synthesis
+to GDS with scan chains, macros, pins, power grid, clock tree and repair hooks,
+the content-keyed stage runner, the project's own checks with a fault for
+each, and the hand-off views (`make views` passed on run 007). In run 007's
+sign-off, equivalence, RTL, structure, crossings, gate-level simulation,
+placement, macros, grid, routing, power, IR drop, DRC, LVS, parasitics,
+corners, clocks, constraints, exceptions and faults all pass.
 
 Open:
-- No final database or GDS, so the full `signoff run` in both modes, the own
-  checks on the final database, the views and `runs/signoff.csv` are still to
-  come. Run 006's routed database was lost when the chained `make final` found
-  a floorplan input changed and cleared every later stage. The stage runner now
-  moves such results aside instead of deleting them.
-- Run 006's router left four M4 spacing violations, each between the lowest
-  read-data pin of a window bank and the bank abutting it below. The bank rows
-  and template slots are now 1.008 um apart; this is not yet routed.
-- The clock tree misses its insertion and skew targets on the tree database
-  (355.6 to 458.7 ps and 103.1 ps at SS with placement parasitics). The clock
-  gates sit near the root with two buffer levels under each, and the free
-  registers get about 67 ps of delay buffers to match. The planned M6 and M7
-  trunk with a non-default rule from the corner port is not built.
-- The ECO stage (`make eco`) has not run yet.
+- Setup at SS in `func` misses by 1.9 ps on 2 endpoints. Both paths run from
+  `u_search.u_fetch.window_phase[0]` through a BUFx10 that drives 126 loads.
+- 123 pins are over the slew limit, on seven nets: five window write-queue
+  gate enables, each driven by an x1 gate across the four copies of its clock
+  gate, and two buffers of the same fetch phase broadcast. The flow's repair
+  ran on estimated parasitics and saw these nets within the limit.
+- The ECO stage (`make eco`) repairs both on the routed database. It was
+  started on run 007 and reached detailed routing, where the router treats the
+  whole design in its first pass; it did not finish, so no ECO database has
+  been signed off.
+- The tree meets insertion and skew with extracted parasitics, but the register
+  branch carries three delay buffers and two root buffers in series (about
+  125 ps at SS) to balance the gated branches. The planned M6 and M7 trunk
+  with a non-default rule is not built.
 - Synthesis merged the per-lane-row copies of the broadcast registers (10
   `scale_row`, 16 `offset_row` and 20 `current_row` flops where the RTL has 30,
-  48 and 60). The closure report of run 004's tree showed positive slack on
-  those nets, so the copies were not kept at freeze.
-- The size is 82,427 cells against the planned 50,000. The search unit and the
+  48 and 60). The closure report of run 007 shows positive slack on those nets.
+- The size is 82,419 cells against the planned 50,000. The search unit and the
   fit are larger than estimated (run 001). `LANE_SAMPLES` stays at 2.
 - The fit runs once at the start vector. When the start vector is several
   samples off, part of the motion is folded into the LIC offset, and the search
@@ -87,6 +94,7 @@ Open:
   this on synthetic data. It follows the specified order of fit and search.
 - The sign-off RTL check leaves three compare points of the divider's remainder
   to 20,000 random cycles instead of a proof.
+- The DRC deck runs on 66 of the die's 330 windows, as sign-off draws them.
 
 ## Using the repository
 
