@@ -62,6 +62,20 @@ check was corrected (see below), and the run was repeated without
 ``--record``. The main lines of that second run are in
 ``runs/007-signoff.txt``.
 
+Worst slack per mode and corner in the second run (sign-off ``slack`` items,
+extracted parasitics, 5% OCV):
+
+=====  ======  ===========  =========
+Mode   Corner  Setup        Hold
+=====  ======  ===========  =========
+func   SS      -1.9 ps      +26.4 ps
+func   TT      +117.8 ps    +13.9 ps
+func   FF      +166.3 ps    +1.1 ps
+shift  SS      +824.6 ps    +26.4 ps
+shift  TT      +866.1 ps    +13.9 ps
+shift  FF      +891.1 ps    +1.1 ps
+=====  ======  ===========  =========
+
 Every check passed except these two, which are on the pending list:
 
 - ``slack``: setup in ``func`` at SS is -1.9 ps on 2 of 20,024 endpoints
@@ -91,8 +105,9 @@ control output", which only the failing line prints.
 The project's own checks
 ========================
 
-``make own-checks`` on the final database, with the parasitics that the
-checks extract themselves:
+``make own-checks`` on the final database, with the sign-off run's extracted
+parasitics. The clean copies inside the sign-off ``faults`` check extracted
+their own and read the same figures:
 
 ==============  ======  =========================================================
 Check           Result  Figures
@@ -104,7 +119,7 @@ scan_shift      PASS    16 chains of 599 and 600 flops, 9,592 in all, each
 vt_mix          PASS    SLVT 4,740 of 86,245 cells, 5.50% (at most 32%)
 utilization     PASS    starting 52.17%, placed 54.27%
 clock_tree      PASS    see below
-closure_report  PASS    see ``build/checks/closure_report.rst``
+closure_report  PASS    see ``007-closure-report.rst``
 ==============  ======  =========================================================
 
 Clock insertion and skew over all 9,592 register and 10 SRAM clock pins,
@@ -123,6 +138,25 @@ database, with placement parasitics and the platform's average clock wire, read
 355.1 to 441.1 ps (86.0 ps of skew) at SS. The routed clock runs on M4 to M7,
 where the wire resistance is well below that average, so the estimate before
 routing was pessimistic by about 94 ps at the latest sink.
+
+The closure report at SS, worst slack and worst slew per watched group:
+
+==========================  ======  =======  ========  =========  ========
+Group                       Nets    Fanout   Buffers   Setup      Slew
+==========================  ======  =======  ========  =========  ========
+Stall copies                8       35       5         251.0 ps   154.9 ps
+Stall OR outputs            42      2,554    128       224.3 ps   237.4 ps
+Core reset copies           4       95       8         415.2 ps   189.9 ps
+Port reset                  1       11       4         647.5 ps   138.4 ps
+Scale                       10      416      158       155.5 ps   283.3 ps
+Offset                      16      80       55        353.8 ps   165.9 ps
+Current template samples    20      54       77        155.1 ps   211.1 ps
+Reference words             960     5        433       352.6 ps   107.3 ps
+==========================  ======  =======  ========  =========  ========
+
+Fanout is the largest number of logic loads behind one driver of the group,
+counted through repair buffers. Hold is positive in every group at SS and FF
+(worst +5.2 ps at FF, on the reference words).
 
 Hand-off views
 ==============
