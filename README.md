@@ -44,7 +44,7 @@ session per mode and corner, and no flat-timing script across levels is needed.
 | Hold at FF | slack of 0 or more | +1.1 ps, met in both modes at every corner | sign-off `slack`, run 007 |
 | Clock insertion and skew | at most 350 ps and 80 ps | SS 291.2 to 347.4 ps, skew 56.2 ps; TT 231.7 to 278.4 ps, 46.7 ps; FF 201.2 to 245.4 ps, 44.2 ps | `make check-clock-tree`, run 007 |
 | Outline | 3:2, taller than wide, 52% start | die 142.56 x 213.84 um (30,485 um2), core 138.24 x 207.36 um, 52.17% from the frozen netlist, placed 54.27% | `make check-utilization`, run 007 |
-| Pin edges | by interface | commands and window on top, the rest on the right, clock and reset at the lower left, scan at the bottom | `scripts/check_floorplan.tcl`, run 006 floorplan (unchanged) |
+| Pin edges | by interface | commands and window on top, the rest on the right, clock and reset at the lower left, scan at the bottom | `scripts/check_floorplan.tcl` on the CI placement (`make ci`) |
 | Layers | signals M1 to M7, M8 and M9 power | met: signals on M2 to M7 (clock M4 to M7), 459,098 um | sign-off `routing`, run 007 |
 | Vt mix | SLVT at most 32% of cells | 5.50% (4,740 of 86,245 cells) | `make check-vt-mix`, run 007 |
 | Scan | 16 balanced chains, 200 MHz shift | 16 chains of 599 or 600 flops; the pattern shifts through every chain of the final netlist | `make check-scan-shift`, run 007 |
