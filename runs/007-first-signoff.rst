@@ -122,6 +122,9 @@ clock_tree      PASS    see below
 closure_report  PASS    see ``007-closure-report.rst``
 ==============  ======  =========================================================
 
+``make check-faults`` then planted one fault for each of the six checks on
+the same database, and each check failed on its fault.
+
 Clock insertion and skew over all 9,592 register and 10 SRAM clock pins,
 with extracted parasitics:
 
