@@ -118,6 +118,7 @@ module search #(
   logic                    template_pop;
   logic                    active_half;
   logic [1:0]              window_phase;
+  logic [2:0][1:0]         bank_phase;
   logic [1:0]              template_phase;
   logic [2:0][1:0]         bank_select;
   logic                    left_band;
@@ -165,6 +166,7 @@ module search #(
     .template_pop        (template_pop),
     .active_half         (active_half),
     .window_phase        (window_phase),
+    .bank_phase          (bank_phase),
     .template_phase      (template_phase),
     .bank_select         (bank_select),
     .left_band           (left_band),
@@ -211,7 +213,7 @@ module search #(
       .push_data   (word),
       .pop         (window_pop),
       .active_half (active_half),
-      .offset      (window_phase),
+      .offset      (bank_phase[bank]),
       .window      (bank_window[bank])
     );
   end
@@ -305,13 +307,16 @@ module search #(
     end
   end
 
+  // keep stops synthesis from merging the equal copies back into one register.
   for (genvar row = 0; row < 3; row++) begin : g_broadcast
+    (* keep *)
     always_ff @(posedge clk) begin
       if (!stall) begin
         current_row[row] <= current_second;
       end
     end
 
+    (* keep *)
     always_ff @(posedge clk) begin
       if (block_take) begin
         scale_row[row] <= start_scale;

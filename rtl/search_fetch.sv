@@ -38,6 +38,7 @@ module search_fetch #(
   output logic                    template_pop,
   output logic                    active_half,
   output logic [1:0]              window_phase,
+  output logic [2:0][1:0]         bank_phase,
   output logic [1:0]              template_phase,
   output logic [2:0][1:0]         bank_select,
   output logic                    left_band,
@@ -303,6 +304,37 @@ module search_fetch #(
         window_phase <= window_phase + 2'(LANE_SAMPLES);
         template_phase <= template_phase + 2'(LANE_SAMPLES);
       end
+    end
+  end
+
+  // Copy the window phase once per bank
+  // The phase selects the window in every bank's line cache, which feeds all nine lanes. One register per bank
+  // keeps each copy's load to one bank's selects, and keep stops synthesis from merging the equal registers.
+  logic [1:0] window_phase_next;
+
+  always_comb begin
+    window_phase_next = window_phase;
+    if (round_start)
+      window_phase_next = first_phase;
+    else if (group_valid && group_end)
+      window_phase_next = group_switch ? left_phase_q : start_phase;
+    else if (group_valid)
+      window_phase_next = window_phase + 2'(LANE_SAMPLES);
+  end
+
+  for (genvar bank = 0; bank < 3; bank++) begin : g_bank_phase
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst)
+        bank_phase[bank] <= '0;
+      else if (!stall)
+        bank_phase[bank] <= window_phase_next;
+    end
+
+    // Every copy holds the phase
+    always_ff @(posedge clk) begin
+      if (!rst)
+        assert (bank_phase[bank] == window_phase);
     end
   end
 

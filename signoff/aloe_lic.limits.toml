@@ -90,3 +90,9 @@ load_ff = 8
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 256
+
+# Outline fixed at RTL freeze: die 142.56 x 213.84 um, 3:2 and taller than wide, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 30484
+max = 30486
