@@ -49,6 +49,15 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
 # Placement
+# Repair with margins that cover the gap between the estimates and the sign-off extraction.
+# Run 007 met every limit on the flow's estimates, and its sign-off SPEF then showed 444.6 ps of slew against 320
+# on seven nets, setup 1.9 ps short at SS and hold 1.1 ps over at FF with 10 ps of hold margin. The slew and
+# capacitance margins (percent) apply to each repair_design, the setup and hold margins (ps) to each timing repair.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
+
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/connect.tcl
@@ -65,7 +74,6 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_SL \
                   -buf_list {BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} \
                   -sink_clustering_size 24 -sink_clustering_max_diameter 60
-export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # Routing

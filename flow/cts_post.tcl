@@ -164,6 +164,11 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 
+# Repair slew and capacitance on the nets that the split clock gates lengthened
+# Each split gate's enable net reaches every copy of the gate across its flops, from the same driver that
+# served one gate at placement. Run 007 left five such nets at up to 444.6 ps of slew after routing.
+repair_design_helper
+
 # Repair setup and hold, with the HB delay cells allowed for the hold padding at the SRAM inputs
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper
