@@ -71,6 +71,12 @@ patch = "scripts/faults/four_state_reset.patch"
 command = "make FLOW_VARIANT=$variant check-four-state"
 says = "cycles have an unknown control output"
 
+# Stalled pass digested with one beat changed
+[[fault]]
+name = "stall_digest"
+patch = "scripts/faults/stall_digest.patch"
+fails = "bench:run/test=stalls"
+
 # One scan chain cut at a scan input
 [[fault]]
 name = "scan_chain_cut"

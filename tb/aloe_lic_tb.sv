@@ -36,6 +36,19 @@ module aloe_lic_tb;
   localparam logic [1:0] READY_RANDOM = 2'd1;
   localparam logic [1:0] READY_BURSTS = 2'd2;
 
+  localparam int PASS_NONE      = 0;
+  localparam int PASS_UNSTALLED = 1;
+  localparam int PASS_STALLED   = 2;
+
+  // The stalled pass holds each output's ready low on a third of its cycles,
+  // and the measured share must come within three points of that third.
+  localparam int  STALL_PERCENT   = 33;
+  localparam real STALL_SHARE     = 1.0 / 3.0;
+  localparam real STALL_TOLERANCE = 0.03;
+
+  localparam logic [63:0] FNV_BASIS = 64'hcbf2_9ce4_8422_2325;
+  localparam logic [63:0] FNV_PRIME = 64'h0000_0100_0000_01b3;
+
   // Clock
 
   real         period_ns = 1.0;
@@ -369,6 +382,131 @@ module aloe_lic_tb;
     end
   end
 
+  // Output digests and stall counts
+
+  int          stall_pass = PASS_NONE;
+  logic [6:0]  stall_percent = STALL_PERCENT;
+  logic [31:0] fault_mv = 32'hffff_ffff;
+  logic [31:0] fault_pred_out = 32'hffff_ffff;
+
+  logic [63:0] mv_digest = FNV_BASIS;
+  logic [63:0] pred_out_digest = FNV_BASIS;
+  logic [63:0] mv_digest_next;
+  logic [63:0] pred_out_digest_next;
+  logic [31:0] mv_flip;
+  logic [127:0] pred_out_flip;
+  logic [63:0] mv_unstalled [1 << BLOCK_BITS];
+  logic [63:0] pred_out_unstalled [1 << BLOCK_BITS];
+  logic [31:0] mv_first_difference = 32'hffff_ffff;
+  logic [31:0] pred_out_first_difference = 32'hffff_ffff;
+
+  logic [31:0] mv_busy_cycles = 0;
+  logic [31:0] mv_low_cycles = 0;
+  logic [31:0] mv_offered = 0;
+  logic [31:0] mv_refused = 0;
+  logic [31:0] pred_out_busy_cycles = 0;
+  logic [31:0] pred_out_low_cycles = 0;
+  logic [31:0] pred_out_offered = 0;
+  logic [31:0] pred_out_refused = 0;
+
+  // Fold the bytes of one beat into an FNV-1a digest, lowest byte first
+  function automatic logic [63:0] fold_beat(input logic [63:0] digest, input logic [127:0] data, input int bytes);
+    logic [63:0] hash;
+    hash = digest;
+    for (int i = 0; i < bytes; i++) begin
+      hash = (hash ^ {56'd0, data[i*8 +: 8]}) * FNV_PRIME;
+    end
+    return hash;
+  endfunction
+
+  // Invert bit 0 of the beat that +fault_mv or +fault_pred_out names, in the stalled pass.
+  // Only the digest sees the inverted bit, so the model check still passes.
+  assign mv_flip       = {31'd0, stall_pass == PASS_STALLED && mv_index == fault_mv};
+  assign pred_out_flip = {127'd0, stall_pass == PASS_STALLED && pred_out_index == fault_pred_out};
+
+  assign mv_digest_next       = fold_beat(mv_digest, {96'd0, mv_data ^ mv_flip}, 4);
+  assign pred_out_digest_next = fold_beat(pred_out_digest, pred_out_data ^ pred_out_flip, 16);
+
+  // Print the running digest and note the first block where the passes part
+  task automatic track_digest(input string port, input logic [31:0] block, input logic [31:0] beats,
+                              input logic [63:0] digest, input logic [63:0] unstalled,
+                              input logic [31:0] first_difference);
+    if (stall_pass == PASS_STALLED && digest != unstalled && first_difference == 32'hffff_ffff) begin
+      $display("cycle %0d: stalled pass, %0s differs from the unstalled pass at block %0d (%0d beats): digest %h against %h",
+               cycle, port, block, beats, digest, unstalled);
+    end
+    if ((block + 1) % PROGRESS_BLOCKS == 0 || block + 1 == blocks) begin
+      $display("cycle %0d: %0s pass, %0s %0d blocks, %0d beats, digest %h", cycle,
+               stall_pass == PASS_STALLED ? "stalled" : "unstalled", port, block + 1, beats, digest);
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    if (restart) begin
+      mv_digest <= FNV_BASIS;
+      pred_out_digest <= FNV_BASIS;
+      mv_first_difference <= 32'hffff_ffff;
+      pred_out_first_difference <= 32'hffff_ffff;
+    end else if (armed) begin
+      if (mv_valid === 1'b1 && mv_ready) begin
+        mv_digest <= mv_digest_next;
+      end
+      if (pred_out_valid === 1'b1 && pred_out_ready) begin
+        pred_out_digest <= pred_out_digest_next;
+      end
+    end
+
+    // Keep the unstalled digest at each block end and compare the stalled one with it
+    if (armed && !restart && stall_pass != PASS_NONE) begin
+      if (mv_end) begin
+        track_digest("mv", mv_packets, mv_index + 1, mv_digest_next, mv_unstalled[mv_packets[BLOCK_BITS-1:0]],
+                     mv_first_difference);
+        if (stall_pass == PASS_UNSTALLED) begin
+          mv_unstalled[mv_packets[BLOCK_BITS-1:0]] <= mv_digest_next;
+        end else if (mv_digest_next != mv_unstalled[mv_packets[BLOCK_BITS-1:0]] && mv_first_difference == 32'hffff_ffff) begin
+          mv_first_difference <= mv_packets;
+        end
+      end
+      if (pred_out_end) begin
+        track_digest("pred_out", pred_out_packets, pred_out_index + 1, pred_out_digest_next,
+                     pred_out_unstalled[pred_out_packets[BLOCK_BITS-1:0]], pred_out_first_difference);
+        if (stall_pass == PASS_UNSTALLED) begin
+          pred_out_unstalled[pred_out_packets[BLOCK_BITS-1:0]] <= pred_out_digest_next;
+        end else if (pred_out_digest_next != pred_out_unstalled[pred_out_packets[BLOCK_BITS-1:0]] &&
+                     pred_out_first_difference == 32'hffff_ffff) begin
+          pred_out_first_difference <= pred_out_packets;
+        end
+      end
+    end
+  end
+
+  // Count ready-low cycles while each output still owes beats
+  always @(posedge core_clk) begin
+    if (restart) begin
+      mv_busy_cycles <= 0;
+      mv_low_cycles <= 0;
+      mv_offered <= 0;
+      mv_refused <= 0;
+      pred_out_busy_cycles <= 0;
+      pred_out_low_cycles <= 0;
+      pred_out_offered <= 0;
+      pred_out_refused <= 0;
+    end else if (armed) begin
+      if (mv_index < mv_words) begin
+        mv_busy_cycles <= mv_busy_cycles + 1;
+        mv_low_cycles <= mv_low_cycles + {31'd0, !mv_ready};
+        mv_offered <= mv_offered + {31'd0, mv_valid === 1'b1};
+        mv_refused <= mv_refused + {31'd0, mv_valid === 1'b1 && !mv_ready};
+      end
+      if (pred_out_index < pred_out_beats) begin
+        pred_out_busy_cycles <= pred_out_busy_cycles + 1;
+        pred_out_low_cycles <= pred_out_low_cycles + {31'd0, !pred_out_ready};
+        pred_out_offered <= pred_out_offered + {31'd0, pred_out_valid === 1'b1};
+        pred_out_refused <= pred_out_refused + {31'd0, pred_out_valid === 1'b1 && !pred_out_ready};
+      end
+    end
+  end
+
   // Block end times and progress
 
   logic [31:0] pred_end_cycle [1 << BLOCK_BITS];
@@ -600,10 +738,7 @@ module aloe_lic_tb;
       case_name = test_name;
     end else if (test_name == "stalls") begin
       input_gap = 25;
-      mv_mode = READY_RANDOM;
-      mv_low = 33;
-      pred_mode = READY_RANDOM;
-      pred_low = 33;
+      stall_pass = PASS_UNSTALLED;
     end else if (test_name == "dependent") begin
       nbr_rule = NBR_DEPENDENT;
       pred_rule = PRED_AFTER_MV;
@@ -809,6 +944,108 @@ module aloe_lic_tb;
     wait_pass();
   endtask
 
+  // Stall comparison
+
+  function automatic logic [63:0] model_mv_digest();
+    logic [63:0] digest;
+    digest = FNV_BASIS;
+    for (int i = 0; i < mv_words; i++) begin
+      digest = fold_beat(digest, {96'd0, mv_mem[i]}, 4);
+    end
+    return digest;
+  endfunction
+
+  function automatic logic [63:0] model_pred_out_digest();
+    logic [63:0] digest;
+    digest = FNV_BASIS;
+    for (int i = 0; i < pred_out_beats; i++) begin
+      digest = fold_beat(digest, pred_out_mem[i], 16);
+    end
+    return digest;
+  endfunction
+
+  task automatic report_stall_share(input string port, input logic [31:0] busy, input logic [31:0] low,
+                                    input logic [31:0] offered, input logic [31:0] refused);
+    real share;
+    share = busy == 0 ? 0.0 : real'(low) / real'(busy);
+    $display("%0s: ready low on %0d of %0d cycles (%0.1f%%), %0d of %0d cycles with a beat offered were refused",
+             port, low, busy, 100.0 * share, refused, offered);
+    if (stall_pass == PASS_STALLED && (share < STALL_SHARE - STALL_TOLERANCE || share > STALL_SHARE + STALL_TOLERANCE)) begin
+      report_error($sformatf("%0s was stalled on %0.1f%% of its cycles, outside %0.1f%% to %0.1f%%", port,
+                             100.0 * share, 100.0 * (STALL_SHARE - STALL_TOLERANCE),
+                             100.0 * (STALL_SHARE + STALL_TOLERANCE)));
+    end
+    if (stall_pass == PASS_STALLED && refused == 0) begin
+      report_error($sformatf("%0s never refused an offered beat in the stalled pass", port));
+    end
+  endtask
+
+  task automatic compare_stream(input string port, input logic [31:0] beats, input logic [63:0] digest,
+                                input logic [31:0] unstalled_beats, input logic [63:0] unstalled_digest,
+                                input logic [31:0] first_difference);
+    string where;
+    where = first_difference == 32'hffff_ffff ? "" : $sformatf(" from block %0d on", first_difference);
+    if (beats != unstalled_beats || digest != unstalled_digest || first_difference != 32'hffff_ffff) begin
+      report_error($sformatf("%0s stream of the stalled pass differs from the unstalled pass%0s: %0d beats, digest %h against %0d beats, digest %h",
+                             port, where, beats, digest, unstalled_beats, unstalled_digest));
+    end else begin
+      $display("%0s: stalled pass identical to the unstalled pass, %0d beats, digest %h", port, beats, digest);
+    end
+  endtask
+
+  // Play the case without output stalls, then again with them, and compare the digests
+  task automatic run_stall_passes();
+    logic [63:0] model_mv;
+    logic [63:0] model_pred_out;
+    logic [31:0] unstalled_mv_beats;
+    logic [31:0] unstalled_pred_out_beats;
+    logic [63:0] unstalled_mv;
+    logic [63:0] unstalled_pred_out;
+    logic [31:0] pass_start;
+
+    model_mv = model_mv_digest();
+    model_pred_out = model_pred_out_digest();
+    $display("model streams: pred_out %0d beats, digest %h, mv %0d words, digest %h", pred_out_beats,
+             model_pred_out, mv_words, model_mv);
+    if (fault_mv != 32'hffff_ffff) begin
+      $display("NOTE: fault planted, the stalled pass digests mv word %0d with bit 0 inverted", fault_mv);
+    end
+    if (fault_pred_out != 32'hffff_ffff) begin
+      $display("NOTE: fault planted, the stalled pass digests pred_out beat %0d with bit 0 inverted", fault_pred_out);
+    end
+
+    // Run without stalls
+    pass_start = cycle;
+    wait_pass();
+    unstalled_mv_beats = mv_index;
+    unstalled_pred_out_beats = pred_out_index;
+    unstalled_mv = mv_digest;
+    unstalled_pred_out = pred_out_digest;
+    $display("cycle %0d: unstalled pass took %0d cycles: pred_out %0d beats, digest %h, mv %0d words, digest %h",
+             cycle, cycle - pass_start, unstalled_pred_out_beats, unstalled_pred_out, unstalled_mv_beats, unstalled_mv);
+    report_stall_share("pred_out", pred_out_busy_cycles, pred_out_low_cycles, pred_out_offered, pred_out_refused);
+    report_stall_share("mv", mv_busy_cycles, mv_low_cycles, mv_offered, mv_refused);
+
+    // Reset and run again with both readies low on a random share of cycles
+    mv_mode = READY_RANDOM;
+    mv_low = stall_percent;
+    pred_mode = READY_RANDOM;
+    pred_low = stall_percent;
+    stall_pass = PASS_STALLED;
+    pulse_reset(2, RESET_IDLE);
+    pass_start = cycle;
+    wait_pass();
+    $display("cycle %0d: stalled pass took %0d cycles: pred_out %0d beats, digest %h, mv %0d words, digest %h",
+             cycle, cycle - pass_start, pred_out_index, pred_out_digest, mv_index, mv_digest);
+
+    // Check the stall shares and compare each port with the unstalled pass
+    report_stall_share("pred_out", pred_out_busy_cycles, pred_out_low_cycles, pred_out_offered, pred_out_refused);
+    report_stall_share("mv", mv_busy_cycles, mv_low_cycles, mv_offered, mv_refused);
+    compare_stream("pred_out", pred_out_index, pred_out_digest, unstalled_pred_out_beats, unstalled_pred_out,
+                   pred_out_first_difference);
+    compare_stream("mv", mv_index, mv_digest, unstalled_mv_beats, unstalled_mv, mv_first_difference);
+  endtask
+
   // Main sequence
 
   initial begin
@@ -822,16 +1059,21 @@ module aloe_lic_tb;
     configure();
     found = $value$plusargs("case=%s", case_name);
     found = $value$plusargs("blocks=%d", block_count);
+    found = $value$plusargs("stall_percent=%d", stall_percent);
+    found = $value$plusargs("fault_mv=%d", fault_mv);
+    found = $value$plusargs("fault_pred_out=%d", fault_pred_out);
     $display("test %0s, case %0s, seed %0d, clock period %0.3f ns", test_name, case_name, seed, period_ns);
 
     load_case(case_name);
     keep_blocks(block_count);
-    watchdog_limit = 20000 + blocks * (test_name == "reset" ? 24000 : 3000);
+    watchdog_limit = 20000 + blocks * (test_name == "reset" ? 24000 : test_name == "stalls" ? 6000 : 3000);
     found = $value$plusargs("watchdog=%d", watchdog_limit);
 
     pulse_reset(8, RESET_FIRST);
     if (test_name == "reset") begin
       run_resets();
+    end else if (test_name == "stalls") begin
+      run_stall_passes();
     end else begin
       wait_pass();
     end
