@@ -19,7 +19,7 @@ check-four-state:
 
 # Shift a pattern through the 16 chains of the final netlist
 check-scan-shift:
-	python3 $(CHECKS_DIR)/check_scan_shift.py
+	mkdir -p $(CHECKS_BUILD) && set -o pipefail && python3 $(CHECKS_DIR)/check_scan_shift.py 2>&1 | tee $(CHECKS_BUILD)/scan_shift.log
 
 # Count the SLVT share of the final database
 check-vt-mix:
@@ -33,7 +33,7 @@ check-utilization:
 check-clock-tree:
 	$(CHECKS_DIR)/check_clock_tree.sh
 
-# Write the closure report of the stall, reset and broadcast nets
+# Write the hand-off closure report to doc/closure_report.rst
 check-closure-report:
 	python3 $(CHECKS_DIR)/check_closure_report.py
 
