@@ -8,6 +8,7 @@ VIEWS_ODB ?= $(VIEWS_RESULTS)/6_final.odb
 VIEWS_GDS ?= $(VIEWS_RESULTS)/6_final.gds
 VIEWS_DIR ?= $(VIEWS_PROJECT)/build/views
 VIEWS_SDC := $(VIEWS_PROJECT)/constraints/aloe_lic_func.sdc
+VIEWS_SHIFT_SDC := $(VIEWS_PROJECT)/constraints/aloe_lic_shift.sdc
 
 # Trial runs on an unrouted database only
 # VIEWS_ESTIMATE = 1 times the Liberty and SDC views on parasitics estimated from placement, and VIEWS_SKIP
@@ -16,12 +17,12 @@ VIEWS_ESTIMATE ?= 0
 VIEWS_SKIP ?=
 
 VIEWS_LIBERTY := $(VIEWS_DIR)/aloe_lic_ss.lib $(VIEWS_DIR)/aloe_lic_tt.lib $(VIEWS_DIR)/aloe_lic_ff.lib
-VIEWS_ALL := aloe_lic.gds aloe_lic.lef aloe_lic.v aloe_lic.spef $(notdir $(VIEWS_LIBERTY)) aloe_lic.sdc
+VIEWS_ALL := aloe_lic.gds aloe_lic.lef aloe_lic.v aloe_lic.spef $(notdir $(VIEWS_LIBERTY)) aloe_lic_func.sdc aloe_lic_shift.sdc
 VIEWS_WANTED := $(addprefix $(VIEWS_DIR)/,$(filter-out $(VIEWS_SKIP),$(VIEWS_ALL)))
 VIEWS_PARASITICS := $(if $(filter 1,$(VIEWS_ESTIMATE)),,$(VIEWS_DIR)/aloe_lic.spef)
 VIEWS_COMMON := $(VIEWS_SCRIPTS)/views_common.tcl $(VIEWS_SCRIPTS)/run_views.sh
 
-VIEWS_RUN = VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_SDC=$(VIEWS_SDC) VIEWS_SPEF=$(abspath $(VIEWS_DIR))/aloe_lic.spef \
+VIEWS_RUN = VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_SDC=$(or $(VIEWS_MODE_SDC),$(VIEWS_SDC)) VIEWS_SPEF=$(abspath $(VIEWS_DIR))/aloe_lic.spef \
 	VIEWS_ESTIMATE=$(VIEWS_ESTIMATE) VIEWS_OUT=$(abspath $@) $(VIEWS_SCRIPTS)/run_views.sh
 
 .PHONY: views
@@ -56,8 +57,12 @@ $(VIEWS_DIR)/aloe_lic.v: $(VIEWS_ODB) $(VIEWS_SCRIPTS)/write_netlist.tcl $(VIEWS
 $(VIEWS_LIBERTY): $(VIEWS_DIR)/aloe_lic_%.lib: $(VIEWS_ODB) $(VIEWS_PARASITICS) $(VIEWS_SDC) $(VIEWS_SCRIPTS)/write_liberty.tcl $(VIEWS_COMMON)
 	@VIEWS_CORNER=$(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$*))) $(VIEWS_RUN) $(VIEWS_SCRIPTS)/write_liberty.tcl
 
-# Write the constraints as the timer reads them
+# Write the constraints of each mode as the timer reads them
 # The source SDC calls the sign-off tool's own procedures and picks its reference register from this layout's
 # clock tree, so a copy of it would not read elsewhere. The written file is plain SDC with that register named.
-$(VIEWS_DIR)/aloe_lic.sdc: $(VIEWS_ODB) $(VIEWS_PARASITICS) $(VIEWS_SDC) $(VIEWS_SCRIPTS)/write_sdc.tcl $(VIEWS_COMMON)
-	@$(VIEWS_RUN) $(VIEWS_SCRIPTS)/write_sdc.tcl
+$(VIEWS_DIR)/aloe_lic_func.sdc: $(VIEWS_ODB) $(VIEWS_PARASITICS) $(VIEWS_SDC) $(VIEWS_SCRIPTS)/write_sdc.tcl $(VIEWS_COMMON)
+	@VIEWS_MODE=func $(VIEWS_RUN) $(VIEWS_SCRIPTS)/write_sdc.tcl
+
+$(VIEWS_DIR)/aloe_lic_shift.sdc: VIEWS_MODE_SDC = $(VIEWS_SHIFT_SDC)
+$(VIEWS_DIR)/aloe_lic_shift.sdc: $(VIEWS_ODB) $(VIEWS_PARASITICS) $(VIEWS_SHIFT_SDC) $(VIEWS_SCRIPTS)/write_sdc.tcl $(VIEWS_COMMON)
+	@VIEWS_MODE=shift $(VIEWS_RUN) $(VIEWS_SCRIPTS)/write_sdc.tcl

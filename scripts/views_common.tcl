@@ -121,3 +121,11 @@ proc views_tree_built {} {
     }
     return 1
 }
+
+# Mode of the constraints view, func unless VIEWS_MODE says shift
+proc views_mode {} {
+    if {[info exists ::env(VIEWS_MODE)] && $::env(VIEWS_MODE) ne ""} {
+        return $::env(VIEWS_MODE)
+    }
+    return func
+}

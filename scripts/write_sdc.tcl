@@ -27,7 +27,7 @@ if {$estimate} {
     read_spef -corner fast $spef_file
 }
 
-# Read the functional constraints with their drivers
+# Read the mode's constraints with their drivers
 set tree_built [views_tree_built]
 if {!$tree_built && !$estimate} {
     views_fail "[file tail $odb_file] has no clock tree"
@@ -39,8 +39,15 @@ write_sdc -no_timestamp $part
 
 # Check the clock, the drivers and the port budgets
 set text [views_read $part]
-if {![regexp -line {^create_clock -name core_clk -period 1000\.0+ } $text]} {
-    views_fail "[file tail $::env(VIEWS_OUT)] has no 1000 ps core_clk"
+set period [expr {[views_mode] eq "shift" ? 5000 : 1000}]
+if {![regexp -line "^create_clock -name core_clk -period ${period}\\.0+ " $text]} {
+    views_fail "[file tail $::env(VIEWS_OUT)] has no $period ps core_clk"
+}
+if {[views_mode] eq "shift" && ![regexp -line {^set_case_analysis 1 \[get_ports \{?scan_en\}?\]} $text]} {
+    views_fail "[file tail $::env(VIEWS_OUT)] does not hold scan_en high"
+}
+if {[regexp -line {^\s*source } $text]} {
+    views_fail "[file tail $::env(VIEWS_OUT)] sources another file"
 }
 set inputs [regexp -all -line {^set_input_delay } $text]
 set outputs [regexp -all -line {^set_output_delay } $text]
