@@ -5,16 +5,15 @@ load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
 set eco_results $::env(ECO_RESULTS)
 file mkdir $eco_results
-
-# Time with the extracted parasitics at both corners
-# ASAP7 has one rule set, so the same SPEF serves the slow and the fast corner.
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_SPEF)
-}
 set_propagated_clock [all_clocks]
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+
+proc report_eco {stage} {
+    puts "ECO $stage"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+    report_check_types -max_slew -max_capacitance -violators
+}
 
 # Note each net's pins and each cell's master and place
 proc net_pins {net} {
@@ -32,18 +31,40 @@ foreach inst [$block getInsts] {
     set cell_before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair slew and capacitance, then setup, then hold, on the rows without fill
-# The routed database holds no global routes, so the global router runs once before its incremental mode.
+# Take up the stored global routes, then time on the sign-off SPEF
+# The guides give estimates for the nets that the repairs create or change. Every other net keeps the
+# extracted parasitics that read_spef puts over the estimates.
 remove_fillers
 source $::env(FLOW_SCRIPTS)/route_pre.tcl
-global_route
 global_route -start_incremental
+estimate_parasitics -global_routing
+report_eco "estimated from the guides"
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+report_eco "on the sign-off SPEF"
+
+# Repair slew and capacitance, then setup, then hold
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_design -verbose
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+report_eco "repaired"
+
+# Legalize only the new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists cell_before($name)] && [lindex $cell_before($name) 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Take the wires off every net whose pins changed or whose cells moved
@@ -66,24 +87,35 @@ foreach net [$block getNets] {
         lappend touched $net
     }
 }
-set rewired 0
-foreach net [lsort -unique $touched] {
-    if {[$net getSigType] in {POWER GROUND}} continue
+
+# Add every signal net that has lost its wiring, since the resizer takes the wires off the nets it changes
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend touched $net
+    }
+}
+
+# Global-route the changed nets, then hand them to the detailed router
+# The router in this OpenROAD takes up every net in its first pass, so eco_route.py routes only these nets,
+# with every other net's wiring held as obstructions.
+set touched [lsort -unique $touched]
+foreach net $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
-        incr rewired
     }
 }
-puts "ECO: $rewired nets to route again"
-
-# Route the changed nets and fill the rows again
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-source $::env(FLOW_SCRIPTS)/connect.tcl
-check_placement -verbose
-
-# Hand the database to the final stage of the ECO variant
-write_db $eco_results/6_1_fill.odb
-write_sdc -no_timestamp $eco_results/6_1_fill.sdc
+report_eco "after incremental global route"
+set names {}
+foreach net $touched {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        lappend names [$net getName]
+    }
+}
+set list [open $eco_results/6_eco_nets.txt w]
+puts $list [join $names \n]
+close $list
+puts "ECO: [llength $names] nets to route again"
+write_db $eco_results/6_eco_repaired.odb

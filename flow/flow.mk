@@ -19,7 +19,7 @@ STAGE = python3 $(FLOW_DIR)/stage.py --work $(FLOW_WORK) --variant $(FLOW_VARIAN
 FLOW_CI = $(ORFS) FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0 SKIP_REPORT_METRICS=1
 FLOW_CI_RESULTS := $(FLOW_WORK)/results/asap7/aloe_lic/ci
 
-.PHONY: synth floorplan place cts route final eco flow-check flow-ci
+.PHONY: synth floorplan place cts route final eco eco-extraction eco-stage flow-check flow-ci
 
 synth:
 	$(STAGE) synth -- $(ORFS)
@@ -40,16 +40,41 @@ final: route
 	$(STAGE) final -- $(ORFS)
 
 # Repair the last timing misses on the routed database, in a variant of its own, and finish it
-# The ECO reads the final SPEF of FLOW_VARIANT and writes ECO_VARIANT, whose final stage gives the new GDS.
+# The ECO times FLOW_VARIANT's final database on the SPEF that sign-off extracts from it, at SS and FF, and
+# writes ECO_VARIANT, whose final stage gives the new GDS.
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
-ECO_SPEF ?= $(FLOW_WORK)/results/asap7/aloe_lic/$(FLOW_VARIANT)/6_final.spef
+ECO_EXTRACTION = $(abspath $(FLOW_DIR)/../build/signoff/$(FLOW_VARIANT)_extraction)
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/aloe_lic/$(ECO_VARIANT)
+ECO_MARGINS = ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=2
 
-eco:
-	$(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) ECO_RESULTS=$(ECO_RESULTS) ECO_SPEF=$(ECO_SPEF) \
+eco-extraction:
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(FLOW_VARIANT) --out $(ECO_EXTRACTION) -j $(JOBS)
+
+eco: eco-extraction
+	$(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) ECO_RESULTS=$(ECO_RESULTS) $(ECO_MARGINS) \
+		ECO_SPEF_SLOW=$(ECO_EXTRACTION)/parasitics/SS.spef ECO_SPEF_FAST=$(ECO_EXTRACTION)/parasitics/FF.spef \
 		RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco run
-	ln -sf ../$(FLOW_VARIANT)/1_2_yosys.v $(ECO_RESULTS)/1_synth.v
+	set -o pipefail; ECO_THREADS=8 openroad -python -no_init -exit $(FLOW_DIR)/eco_route.py $(ECO_RESULTS)/6_eco_repaired.odb \
+		$(ECO_RESULTS)/6_eco_nets.txt $(ECO_RESULTS)/6_eco_routed.odb 2>&1 | tee $(FLOW_WORK)/logs/asap7/aloe_lic/$(FLOW_VARIANT)/6_eco_route.log
+	$(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) ECO_RESULTS=$(ECO_RESULTS) RUN_SCRIPT=$(FLOW_DIR)/eco_finish.tcl \
+		RUN_LOG_NAME_STEM=6_eco_finish run
+	cp $(FLOW_WORK)/results/asap7/aloe_lic/$(FLOW_VARIANT)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cd $(ECO_RESULTS) && for file in ../$(FLOW_VARIANT)/[1-5]_*; do ln -sfn $$file .; done
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+# Run the ECO again only when the routed database, the script or the margins change
+ECO_KEY_FILES = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)/final.stamp $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.py \
+	$(FLOW_DIR)/eco_finish.tcl $(FLOW_DIR)/route_pre.tcl $(FLOW_DIR)/connect.tcl $(FLOW_DIR)/final_pre.tcl
+ECO_STAMP = $(FLOW_WORK)/stamps/$(ECO_VARIANT)/eco.stamp
+
+eco-stage: final
+	@key=$$( { cat $(ECO_KEY_FILES); echo '$(ECO_MARGINS)'; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -s $(ECO_RESULTS)/6_final.odb ] && [ -s $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_STAMP) 2>/dev/null)" = "$$key" ]; then \
+		echo "eco: inputs unchanged, results kept"; \
+	else \
+		rm -f $(ECO_STAMP) && $(MAKE) --no-print-directory eco FLOW_VARIANT=$(FLOW_VARIANT) && \
+		mkdir -p $(dir $(ECO_STAMP)) && echo $$key > $(ECO_STAMP); \
+	fi
 
 # Check the placed design against its constraints, floorplan and scan targets
 flow-check:
