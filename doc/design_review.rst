@@ -5,8 +5,11 @@ Design review
 The plan was checked against the requirements before design work by working
 concrete cases through it, and checked again once the specification had been
 written. Rows R1 to R14 come from the first check and S1 to S5 from the second.
-Each row gives a case that failed, its severity, the fix or the reason for none,
-and the testbench run or sign-off check that covers it.
+Rows C1 to C10 are the changes to the plan made during closure, each found in
+the run named in its failing case. C8 to C10 are the changes made for run 008,
+which is still in progress, so no sign-off figure covers them yet. Each row
+gives a case that failed, its severity, the fix or the reason for none, and the
+testbench run, check or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -160,3 +163,106 @@ and the testbench run or sign-off check that covers it.
      - deadline (each 16x16 neighbor packet starts 125 cycles after the
        previous refined vector leaves, the latest start that meets the
        deadline; its rate is held to 256 cycles)
+   * - C1
+     - The tree builder put the 38 clock gates on a tree of their own and
+       balanced it against the register tree with 19 delay buffers, because
+       the fit's gate alone drove 1,441 flops. Insertion reached 504 ps at
+       SS against 350 (run 003).
+     - Serious
+     - Each gate is split at the tree step into copies of at most 24 flops,
+       one leaf cluster, placed at their centre and sharing the gate's
+       enables.
+     - Clock-tree check and sign-off clocks, equivalence and scan shift on
+       the final netlist, run 007
+   * - C2
+     - With the gates split, the LVT tree still reached 411 ps at SS
+       (run 003).
+     - Serious
+     - The tree is built from SLVT buffers with a BUFx24 root, BUFx16f leaves
+       and clusters of up to 24 flops within 60 um, and the gates move to
+       SLVT.
+     - Clock-tree check and Vt mix check, run 007
+   * - C3
+     - Hung straight on register leaves, each SRAM clock pin added 25 fF to
+       its leaf and arrived about 50 ps after the flops around it (run 003).
+       Left to the builder, the SRAMs would get a macro tree clocked ahead of
+       the flops. A first hook hung the template RAMs on a leaf of the fit's
+       gated clock (run 004).
+     - Moderate
+     - The ten SRAM clock pins are held off the net during the tree. Each
+       then gets its own BUFx12 on the tap of the ungated tree where it meets
+       the ungated flops' mean arrival, never on a gated leaf.
+     - Clock-tree check and sign-off hold at FF, run 007
+   * - C4
+     - The alternatives to the built tree, measured on run 007's placed
+       database, missed the targets. Gates hung on taps after the tree put
+       the latest sink at about 550 ps, and x2 or x3 gates driving their flops
+       directly gave 128 ps of skew, 165 ps with larger clusters.
+     - Minor
+     - The built tree stands in place of the plan's trunk on M6 and M7 with a
+       non-default rule. It meets both limits at every corner, with three
+       delay buffers and two root buffers in series on its register branch.
+       The trunk itself was neither built nor measured.
+     - Clock-tree check, run 007
+   * - C5
+     - The window write-queue gate enables were formed from ``win_valid``,
+       whose 550 ps budget leaves 450 ps of the cycle, while the gates' clock
+       arrived about 200 ps ahead of the registers' mean. The enables missed
+       setup by 30.5 ps (run 005).
+     - Moderate
+     - The gates and the entry data select follow the registered beat
+       position alone, and ``win_valid`` reaches only the write pointers and
+       beat counters. The change went into the RTL before the freeze.
+     - Sign-off setup at SS, run 007, and the stalls and workload runs
+   * - C6
+     - With the bank rows abutting, the lowest read-data pin of each upper
+       bank lay within the M4 spacing of the bank below, and four spacing
+       violations outlived 63 router passes (run 006).
+     - Serious
+     - The bank rows and the template RAMs stand 1.008 um (21 M4 tracks)
+       apart.
+     - Detailed route, sign-off routing and DRC, run 007, and the floorplan
+       check in CI
+   * - C7
+     - The first synthesis at ``LANE_SAMPLES`` = 2 counted 82,858 cells
+       against the planned 50,000 (run 001). The netlist at freeze would fill
+       the plan's 21,700 um2 core to about 69% instead of 52%.
+     - Serious
+     - The outline is derived from the synthesized netlist at RTL freeze
+       (142.56 x 213.84 um), and the floorplan script derives it again at
+       every floorplan.
+     - Utilization check and the die area goal of sign-off, run 007
+   * - C8
+     - Setup missed by 1.9 ps at SS on 2 endpoints in run 007's sign-off.
+       Both paths ran from ``u_search.u_fetch.window_phase[0]`` through a
+       BUFx10 of 126 loads to a lane's reference register, because one
+       register drove the window select of all three line caches.
+     - Moderate
+     - The fetch phase is copied once per window bank
+       (``u_search.u_fetch.bank_phase[0..2]``, kept through synthesis), and
+       each line cache takes its own copy. An assertion checks that each copy
+       equals ``window_phase``.
+     - All eleven testbench runs with the assertion, coverage and mutants,
+       which pass on the changed RTL. Run 008 is in progress.
+   * - C9
+     - Synthesis merged the per-row broadcast copies, leaving 10
+       ``scale_row``, 16 ``offset_row`` and 20 ``current_row`` flops for the
+       RTL's 30, 48 and 60. The Scale group reached 416 loads behind one
+       driver at 283 ps of slew (run 007 closure report).
+     - Moderate
+     - The copies carry ``keep``, so each lane row keeps its own registers
+       through synthesis.
+     - Testbench, coverage and mutants, which pass on the changed RTL. Run
+       008 and its closure report are in progress.
+   * - C10
+     - Run 007's sign-off found 123 pins over the 320 ps slew limit on seven
+       nets, which the flow's repair had passed on estimated parasitics. Five
+       were window write-queue gate enables, each driven by an x1 gate across
+       the four copies of its clock gate, and two were buffers of the
+       fetch-phase broadcast.
+     - Serious
+     - The flow repairs slew and capacitance after the gates are split at the
+       tree step. Each repair of slew and capacitance works 30% and 20% inside
+       the limits, and each timing repair keeps 10 ps of setup and 20 ps of
+       hold margin.
+     - Run 008, in progress, with sign-off's electrical and slack checks

@@ -5,44 +5,58 @@ Aloe-LIC integration notes
 Aloe-LIC is delivered as one hard macro, ``aloe_lic``, with one instance in each
 decoder pipe. Its outline, a 3:2 rectangle taller than wide, is fixed at RTL
 freeze and given by the LEF abstract. Ports, packet formats and reset cycles are
-in the interface document, and this note lists what you need to place, connect and
-time the macro in the decoder top.
+in the Aloe-LIC interface, and the floorplan and clock tree in the Aloe-LIC
+specification. This note tells you what to do with the views when you place,
+connect, time and verify the macro in the decoder top.
+
+Every figure from a run is in one of two tables, the clock table under Clock
+and the table under Figures at the end, and each names its run. The current
+figures come from run 007, which is not signed off (see Figures). Run 008,
+which carries the fixes for its two open items, is in progress, and its views
+and figures will replace these.
 
 
 Hand-off views
 ==============
 
-``make views`` writes the views of the routed block into ``build/views/``.
-Each view is made from the flow's final database, or copied from its final
-GDS, and is written again only when its own input changes. The step ends with
-a list of the views and their sizes.
+``make views`` writes the views of the routed block into ``build/views/``. Each
+view is made from the flow's final database, or copied from its final GDS, and
+is written again only when its own input changes. The step ends with a list of
+the views and their sizes.
 
-====================  =======================================================
-View                  How it is made
-====================  =======================================================
-``aloe_lic.gds``      The flow's final GDS, copied.
-``aloe_lic.lef``      OpenROAD's abstract. Signal pins are on M4 and M5, and
-                      VDD and VSS are the M9 straps. Every layer that the
-                      block uses is obstructed over the whole outline.
-``aloe_lic.v``        The final netlist with scan flops and stitched chains.
-                      Taps, fill and decap cells are left out.
-``aloe_lic.spef``     Extracted by OpenRCX with the platform's rule set, as
-                      in the flow's final report.
-``aloe_lic_ss.lib``   Timing models written by ``write_timing_model`` at
-``aloe_lic_tt.lib``   SS (0.63 V, 100 C), TT and FF. Each corner has a
-``aloe_lic_ff.lib``   session of its own with only its own libraries, the
-                      extracted parasitics and the propagated clock, so the
-                      fast view keeps its own clock-to-output.
-``aloe_lic.sdc``      The functional constraints as the timer reads them,
-                      written by ``write_sdc``.
-====================  =======================================================
+=======================  =======================================================
+View                     How it is made
+=======================  =======================================================
+``aloe_lic.gds``         The flow's final GDS, copied.
+``aloe_lic.lef``         OpenROAD's abstract. The 655 signal pins are on M4 (left
+                         and right edges) and M5 (top and bottom edges), and VDD
+                         and VSS are the M9 straps. Every layer that the block
+                         uses is obstructed over the whole outline.
+``aloe_lic.v``           The final netlist with scan flops and stitched chains.
+                         Taps, fill and decap cells are left out.
+``aloe_lic.spef``        Extracted by OpenRCX with the platform's rule set, as
+                         in the flow's final report.
+``aloe_lic_ss.lib``      Timing models written by ``write_timing_model`` at
+``aloe_lic_tt.lib``      SS (0.63 V, 100 C), TT and FF. Each corner has a
+``aloe_lic_ff.lib``      session of its own with only its own libraries, the
+                         extracted parasitics and the propagated clock, so the
+                         fast view keeps its own clock-to-output. The constraints
+                         are read without a driving cell on any input.
+``aloe_lic_func.sdc``    The functional constraints as the timer reads them,
+                         written by ``write_sdc``.
+``aloe_lic_shift.sdc``   The scan shift constraints (5.0 ns, ``scan_en`` held
+                         high), written the same way.
+=======================  =======================================================
 
-The SDC is written out rather than copied, because the source constraints
-call the sign-off tool's own procedures to find the register nearest the mean
-clock arrival. The written file names that register in every port delay
-(``-reference_pin``), keeps the driver and load of the port table, and reads
-in any SDC timer. It covers the functional mode with ``scan_en`` held low,
-and so do the timing models, in which ``scan_en`` has no arcs.
+The SDC files are written out rather than copied, because the source
+constraints call the sign-off tool's own procedures to find the register
+nearest the mean clock arrival. Each written file names that register in every
+port delay (``-reference_pin``), keeps the driver and load of the port table,
+sources no other file and reads in any SDC timer. The timing models cover the
+functional mode with ``scan_en`` held low, in which ``scan_en`` has no arcs. To
+time the shift mode at the top, time the block flat from the netlist and the
+SPEF with ``aloe_lic_shift.sdc``, which gives every port 20% of the 5.0 ns
+period.
 
 Note these limits when you time the macro at the top:
 
@@ -51,97 +65,247 @@ Note these limits when you time the macro at the top:
   is an estimate.
 - ASAP7 has one RC rule set, so one SPEF serves all three corners and the wire
   parasitics do not change between the timing models.
-- The timing models are written without a driving cell on any input, the
-  clock included, so their arcs start at the pins. Your own clock driver and
-  input drivers are timed at the top against the pin capacitances of the
-  views.
+- The timing models are written without a driving cell on any input, the clock
+  included, so their arcs start at the pins. A driving cell in the constraints
+  would have added its delay to every arc. Time your own clock driver and input
+  drivers at the top against the pin capacitances of the views.
 - The models hold neither the block's OCV derates nor its clock uncertainty.
   Apply your own at the top, as for any other macro.
-- The SRAMs have no layout in the kit, so their cells in the GDS are empty.
 
-The closure report that comes with the views gives the measured figures.
+The closure report that comes with the views gives the measured slack, fanout
+and transition of the stall, reset and broadcast nets.
 
 
-Clock entry
-===========
+Clock
+=====
 
 ``core_clk`` and ``rst_n`` are the lowest pins of the left edge, at the
 lower-left corner where the media subsystem's clock spine ends. Route the spine
-to that corner. The insertion delay from ``core_clk`` to the registers is at
-most 350 ps at every corner, and the Liberty views carry the measured value (to
-be measured). Balance the decoder's other units to the value in the views, not
-to the limit.
+to that corner.
+
+The port budgets count from the mean clock arrival at the block's port
+registers, so for the budgets to mean what they say at the top, your clock must
+reach your own launching and capturing registers at that same time. Balance the
+decoder's other units to the mean arrival in the table, for each corner, not to
+the 350 ps limit. The spread column gives the farthest any port register lies
+from that mean. The timing models already hold the block's internal clock path
+in their arcs, and they give its shortest and longest branch as
+``min_clock_tree_path`` and ``max_clock_tree_path`` on ``core_clk``.
+
+=======  ==============  ==============  =============================
+Run 007  Mean arrival    Spread of the   Clock tree path in the timing
+         at the port     port registers  model, min and max (rise)
+         registers
+=======  ==============  ==============  =============================
+SS       296.6 ps        26.4 ps         246.5 ps, 313.4 ps
+TT       236.6 ps        21.1 ps         199.1 ps, 253.7 ps
+FF       206.1 ps        22.0 ps         175.0 ps, 225.7 ps
+=======  ==============  ==============  =============================
+
+The mean arrival and the spread come from sign-off's clock check over the
+registers on port paths, with the ``BUFx2_ASAP7_75t_L`` of the port table
+driving ``core_clk``. The timing models' paths are taken without a driver, so
+they start at the pin and read lower. The insertion delay and skew over every
+register and SRAM clock pin are given under Clock in the Aloe-LIC
+specification.
 
 
 Port budgets
 ============
 
-Each interface's budget in the port table of the interface document is your
+Each interface's budget in the port table of the Aloe-LIC interface is your
 share of the cycle at the top. It counts from the mean clock arrival at the
-block's registers, so with balanced clocks it is the time from your own
+block's port registers, so with balanced clocks it is the time from your own
 register's clock. On an input, your launch register, logic and wire must
-deliver the data within the budget. On an output, the block delivers the data by
-the period minus the budget, and the budget is what you have for wire, logic and
-setup at your capture register. Both minimum delays are 0, so hold at the
-boundary is met for inputs that change no earlier than the clock arrival, and an
-output may change as early as that arrival.
+deliver the data within the budget. On an output, the block delivers the data
+by the period minus the budget, and the budget is what you have for wire, logic
+and setup at your capture register. Both minimum delays are 0, so hold at the
+boundary is met for inputs that change no earlier than the clock arrival, and
+an output may change as early as that arrival.
 
-The budgets assume the driver and load given with the port table. A weaker
-driver or a larger load needs the block retimed.
+The budgets assume the ``BUFx2_ASAP7_75t_L`` driver and the 8 fF load of the
+port table. A weaker driver or a larger load needs the block retimed. Some
+input pins load their driver with far more than a gate input (see Figures).
 
 Pins are grouped by interface. The reference window and the commands are on the
-top edge, the window at the left. Neighbor samples are in the upper half of the
-right edge, with prediction in, compensated prediction and refined vector in its
-lower half. The scan ports are at the left end of the bottom edge.
-
-
-Supply
-======
-
-The block's VDD and VSS pins are its M9 straps, which run across the die.
-Connect your grid to them on M9. Inside the block M8 and M9 carry only the
-grid, and signals use M1 to M7. Route none of your signals across the block.
-
-The block's static IR drop is at most 3% per rail, measured from its M9 pins
-with 2.0 mW per window SRAM, 1.5 mW per template SRAM and the logic power of the
-workload. The drop in your grid up to those pins adds to it, so the level above
-must hold the sum within the chip's budget.
+top edge, the window at the left above the bank rows and the commands at the
+right. The right edge holds, from the top down and below the template RAMs,
+neighbor samples, prediction in, compensated prediction and refined vector. The
+scan ports are at the left end of the bottom edge. The exact spans are under
+Floorplan in the Aloe-LIC specification.
 
 
 Reset
 =====
 
 ``rst_n`` is active low and asynchronous to ``core_clk``. It feeds only the
-synchroniser's first stage, so it has no timing path to check beyond that
-stage. Keep ``core_clk`` running during reset, because every reset inside the
+synchroniser's first stage, and the constraints bound that path to one clock
+period from the pin without a hold check, so you need not time it against the
+clock. Keep ``core_clk`` running during reset, because every reset inside the
 block is synchronous. Hold ``rst_n`` low for at least two clock cycles, which
-makes sure that at least one edge samples it low. The edges at which the ports
-close and reopen are listed under Reset in the interface document.
+makes sure that at least one edge samples it low.
 
-A reset discards all blocks in flight, and the configuration returns to both
-tools off. After each reset you must send the picture and slice packets again,
-and then whole packets of new block commands.
+The last transfer before reset can complete at the third edge after the first
+edge that samples ``rst_n`` low, and the first transfer after reset at the fifth
+edge after the first edge that samples it high again. Even the shortest reset
+therefore takes the block off its ports for two edges. The edges are listed
+under Reset in the Aloe-LIC interface. A reset discards all blocks in flight,
+and the configuration returns to both tools off. After each reset you must send
+the picture and slice packets again, and then whole packets of new block
+commands.
 
 
-What the top must guarantee
-===========================
+Scan
+====
 
-- For every block command, in command order, exactly one neighbor packet, one
-  window packet and one prediction packet, each whole and of the length the
-  interface document gives for the block's size, also when a template is
-  unavailable or a tool is off.
-- Valid held high, with the data stable, until the block takes the beat.
-- Prediction samples at the scale of the 10-bit samples, without fractional
-  bits or bias.
-- ``mv_ready`` that does not wait for ``pred_in_ready``, because the block can
-  hold ``pred_in_ready`` low until refined vectors have been taken.
-- Neighbor and window packets complete at least the fit time before the
-  previous block's search ends, for the 256-cycle rate. A neighbor packet sent
-  only after the previous block's compensated prediction has left is allowed,
-  and only lowers the rate.
-- A reset of at least the minimum length above, with the clock running.
-- ``scan_en`` low in the functional mode.
+Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]`` while ``scan_en`` is
+high, and shift at up to 200 MHz. Each port has 20% of the 5.0 ns period in the
+shift mode. Hold ``scan_en`` low in the functional mode, and reset the block
+after a shift before you send it traffic.
 
-The scan chains invert at each flop, because the kit's scan flop has only an
-inverted output, so the test patterns must allow for the inversion along each
-chain.
+Chain k takes the flops of the k-th of sixteen stripes of the die, counted from
+the left, so its length comes from the netlist, and the lowest-numbered chains
+take one flop more when the count does not divide by sixteen. The kit's scan
+flop has only an inverted output, so the data invert at each flop, and a chain
+with an odd number of flops returns the pattern inverted. Build your patterns
+from the chain lengths and polarities in the Figures table, which the scan shift
+check measured on the final netlist by shifting a pattern through every chain.
+
+
+Supply
+======
+
+The block's VDD and VSS pins are its M9 straps. Each rail has seven straps,
+1.6 um wide at a pitch of 21.6 um, each VSS strap 3.2 um left of a VDD strap,
+and they run the height of the core. Connect your grid to them on M9. Inside the
+block M8 and M9 carry only the grid, and signals use M2 to M7. Route none of
+your signals across the block.
+
+The block's static IR drop was analysed with ideal supplies at its seven M9
+straps per rail, 2.0 mW for each window SRAM, 1.5 mW for each template SRAM, and
+the logic power that the workload run's activity gives. The limit is 3% per
+rail. The drop in your grid up to the straps adds to the block's own, so if the
+3% is to hold from the bumps to the cells, your grid may take only what the
+block leaves. The block's figures and that remainder are in the Figures table.
+All of them are estimates, because the SRAM power is the assumed load and the
+activity comes from a run without glitches.
+
+
+SRAMs without layout
+====================
+
+The kit gives the two SRAMs (``fakeram_256x64`` and ``fakeregfile_128x64``) as
+LEF abstracts and typical-only Liberty views, without layout. Their cells in the
+block's GDS are empty, and sign-off took them as black boxes at their LEF pins.
+For the top this means:
+
+- Fill. The block's GDS has no metal fill. The flow placed filler cells in the
+  rows but ran no density fill. Any fill your process needs must be added over
+  the block, and kept out of the eight SRAM outlines (listed under Floorplan in
+  the Aloe-LIC specification), where the macros' own layout will sit.
+- DRC. A DRC run sees only the wires that end at each SRAM's pins. The spacing
+  between those wires and the macros' own shapes is not checked until the real
+  SRAM layout is merged. Sign-off's DRC also covered only part of the die (see
+  Figures).
+- LVS. Treat the SRAMs as black boxes matched at their LEF pins. Sign-off's LVS
+  traced the metal and vias to the cells' pins and extracted no devices,
+  because the kit has no LVS deck.
+- Timing and power. Every path through an SRAM, the worst hold path among them,
+  and the power and IR drop rest on the typical-only views and the assumed SRAM
+  load, so they are estimates.
+
+
+What the top must do
+====================
+
+- Keep the handshake rules and the packet order of the Aloe-LIC interface,
+  including the rules under its Back-pressure section, such as ``mv_ready``
+  never waiting for ``pred_in_ready``.
+- Drive every input with at least a ``BUFx2_ASAP7_75t_L`` and load every output
+  with at most 8 fF, or have the block retimed.
+- Balance your clock to the mean arrival at the block's port registers.
+- Keep ``core_clk`` running during reset, and hold ``rst_n`` low for at least
+  two cycles.
+- Hold ``scan_en`` low in the functional mode, and reset the block after a
+  scan shift.
+- Keep your grid's drop up to the block's M9 straps within the share of the IR
+  budget that the block leaves.
+- Keep fill out of the SRAM outlines, and treat the SRAMs as black boxes in DRC
+  and LVS until their layout is merged.
+
+
+Figures
+=======
+
+The figures of run 007 follow, from ``signoff run`` on its final database, the
+project's own checks on the same database, and ``make views``. Run 007 is
+SIGNOFF OPEN: the first two rows are its open items, and run 008 carries the
+changes that address them. A figure marked as an estimate rests on the SRAMs'
+typical-only views or on the assumed SRAM power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 18 12
+
+   * - Figure
+     - Run 007
+     - Source
+     - Estimate
+   * - Worst setup slack at SS, ``func``
+     - -1.9 ps on 2 of 20,024 endpoints, from
+       ``u_search.u_fetch.window_phase[0]`` to a lane's reference register
+     - Sign-off timing
+     - No
+   * - Pins over the 320 ps slew limit
+     - 123 at SS, on seven nets
+     - Sign-off electrical
+     - No
+   * - Worst hold slack at FF, both modes
+     - +1.1 ps, at a data input of ``u_win_ram_a2``
+     - Sign-off timing
+     - Yes
+   * - Worst setup slack of an output at SS
+     - +195.7 ps, ``mv_valid``
+     - Sign-off timing
+     - No
+   * - Worst hold slack of an output at FF
+     - +50.4 ps, ``pred_out_data``
+     - Sign-off timing
+     - No
+   * - Reference register of the port delays in ``aloe_lic_func.sdc``
+     - ``u_win_load.g_queue[2].u_queue.g_entry[2].stored_data[33]``
+     - ``make views``
+     - No
+   * - Largest input pin capacitance
+     - 23.0 fF on a ``pred_in_data`` bit, 20.9 fF on ``mv_ready``
+     - SS timing model
+     - No
+   * - Scan chains 0 to 7
+     - 600 flops each, pattern out true
+     - Scan shift check
+     - No
+   * - Scan chains 8 to 15
+     - 599 flops each, pattern out inverted
+     - Scan shift check
+     - No
+   * - Static IR drop, VDD
+     - 14.8 mV, 2.11%
+     - Sign-off IR drop
+     - Yes
+   * - Static IR drop, VSS
+     - 19.5 mV, 2.79%
+     - Sign-off IR drop
+     - Yes
+   * - Share of the 3% left for your grid
+     - 0.89% on VDD, 0.21% on VSS
+     - Derived from the two rows above
+     - Yes
+   * - Power in the bench workload
+     - 69.73 mW
+     - Sign-off power
+     - Yes
+   * - DRC
+     - Clean on 66 of the die's 330 windows, with 26,740 markers in 16 rules
+       that stock blocks also break counted apart
+     - Sign-off DRC
+     - No

@@ -42,10 +42,9 @@ from the mean clock arrival at the block's registers, with a minimum of 0. For
 an input it is the time after that arrival by which the input is stable. For an
 output it is the time that the receiver needs before the next edge, so the block
 drives the output within the rest of the 1.0 ns period. In the shift mode every
-port has 20% of the 5.0 ns period. The budgets assume a ``BUFx2_ASAP7_75t_L``
+port has 20% of the 5.0 ns period, and in the functional mode the scan ports
+have 20% of the 1.0 ns period. The budgets assume a ``BUFx2_ASAP7_75t_L``
 driving each input and 8 fF on each output. ``rst_n`` is synchronised inside.
-``scan_en`` is low in the functional mode, and ``scan_out`` is tied low in the
-RTL until the flow stitches the chains.
 
 
 Handshake
@@ -72,6 +71,16 @@ Prediction in                 One beat a cycle
 Compensated prediction        One beat a cycle
 Refined vector                One word a cycle
 ============================  =================================================
+
+Ready on the neighbor and window ports rises for a block's packet only when
+three things hold: the block's command has been accepted, the block's template
+slot or window set is free, and the port's previous packet has been written
+(for the window, once its write queues have drained). The first beat of the
+packet can be taken at the second edge after the last of these, at the
+earliest. The prediction port does not wait for a command. It takes beats
+whenever the two-beat input buffer of ``apply`` has room, so up to two beats of
+a block's prediction can be taken before its command, and they wait there until
+the block has been fitted.
 
 
 Command word
@@ -217,63 +226,103 @@ Shared resources and ordering
 =============================
 
 The table gives the outcome wherever two requests can meet on one address or
-resource. Blocks are counted from the first block command after reset.
+resource, and says where their order is free. Blocks are counted from the first
+block command after reset, and block i uses template slot i mod 2 and window
+set i mod 2.
 
 =================================  ==============================================
 Where requests meet                Outcome
 =================================  ==============================================
+Packets on different ports         Their relative order is free. Each input port
+                                   takes its own packets in command order.
 A packet before its block          The neighbor and window ports keep ready low
-                                   until the block command has been accepted and
-                                   the block's slot or set is free. The
-                                   prediction port may take beats before the
-                                   block has been fitted, until ``apply``'s
-                                   input register is full.
-Packets on different ports         Their relative order is free. Each port keeps
-                                   only its own packets in command order.
-Template slots                     Block i uses slot i mod 2. A slot is written
-                                   only after the search of block i-2 has
-                                   released it, and fit and search read it only
-                                   after its last word is written.
-Window sets                        Block i uses set i mod 2. A set is loaded
-                                   only after the search of block i-2 has
-                                   released it. Loading, fit and search use a
-                                   set one after another, so a bank never has
-                                   two requests in one cycle.
+                                   until the block's command has been accepted
+                                   and its slot or set is free. The prediction
+                                   port takes up to two beats ahead of the
+                                   block's fit, even before its command.
+The two output ports               Each carries its blocks in command order, and
+                                   the two are independent. A block's
+                                   compensated prediction can leave before its
+                                   refined vector when its prediction arrives
+                                   early.
+Command queue full                 The queue holds four blocks that the fit has
+                                   not yet taken. ``cmd_ready`` falls after the
+                                   edge that accepts the fourth and rises after
+                                   the edge at which the fit takes one. It is
+                                   low for every command type meanwhile, because
+                                   it comes from a register and cannot see the
+                                   word.
+Configuration and queued blocks    A packet applies only to block commands
+                                   accepted after it. Blocks already accepted
+                                   keep their copies.
+Template slot, write port          ``nbr_fetch`` is the only writer. Slot i mod 2
+                                   is written only after the search of block i-2
+                                   has released it.
+Template slot, read port           The fit and the search share it. They never
+                                   read one slot in the same cycle, because a
+                                   block's fit ends before its search starts and
+                                   the next block's fit reads the other slot.
+                                   Neither reads a slot before its last word has
+                                   been written.
+Window bank port                   Each bank has one port for a write or a read.
+                                   Set i mod 2 is loaded only after the search of
+                                   block i-2 has released it, and the fit and
+                                   the search read a set only after it counts as
+                                   loaded, so the loader, the fit and the search
+                                   never meet on a bank.
 Write queues and fit reads         A set counts as loaded only when its three
                                    write queues have drained, so the fit never
                                    reads a word that is still queued.
+Fit and search hand-off            A fitted block waits in a one-entry register
+                                   until the search takes it. The next block's
+                                   fit can run during the current search, so the
+                                   fit is at most one block ahead of the search.
 Parameter queue                    The fit is the only writer and starts only
                                    while an entry is free, so its push always
                                    finds room. A push and a release in the same
                                    cycle both take effect.
+Prediction buffer                  Beats wait in the two-beat buffer of
+                                   ``apply``, which the stall does not hold. A
+                                   beat leaves it only while the block's pair is
+                                   at the head of the parameter queue and there
+                                   is no stall.
 Output FIFOs                       A write and a read in one cycle both take
-                                   effect. A write happens only without stall.
-The two output ports               They are independent. A block's compensated
-                                   prediction can leave before its refined
-                                   vector when its prediction arrives early.
-Configuration and queued blocks    A packet applies only to block commands
-                                   accepted after it. Blocks already accepted
-                                   keep their copies.
-Any command word, queue full       ``cmd_ready`` is low for every type while
-                                   the four-entry block queue is full, because
-                                   the ready comes from a register and cannot
-                                   see the word.
+                                   effect. A write happens only without stall,
+                                   and a full FIFO is never written.
 Reset and stall                    Reset wins.
 =================================  ==============================================
 
 
-Stall at the ports
-==================
+Back-pressure
+=============
 
 When ``mv_ready`` or ``pred_out_ready`` is low, the output FIFO behind it fills,
-and at its threshold the fit, search and apply are held. The input ports keep
-accepting while there is room. Commands are taken while the block queue has a
-free entry, neighbor and window packets while a slot or set is free and the
-write queues have room, and prediction beats until ``apply``'s input register is
-full. When ready returns, the outputs continue with the next beat. Whatever the
-ready pattern and however long it is held low, the output streams carry the
-same words in the same order as without back-pressure, and no beat is lost or
+and at its threshold the fit, search and apply are held (thresholds and depths
+are under Stall in the Aloe-LIC specification). The input ports keep accepting
+while there is room. Commands are taken while the block queue has a free entry,
+neighbor and window packets while a slot or set is free and the write queues
+have room, and prediction beats until the input buffer of ``apply`` is full.
+When ready returns, the outputs continue with the next beat. Whatever the ready
+pattern and however long it is held low, the output streams carry the same
+words in the same order as without back-pressure, and no beat is lost or
 repeated.
+
+The block makes progress as long as its environment keeps these rules:
+
+- For every block command, in command order, exactly one neighbor packet, one
+  window packet and one prediction packet arrive whole, each of the length
+  that Beats per packet gives for the block's size. The block has no time-out,
+  so a missing or short packet stops it.
+- ``mv_ready`` never waits for ``pred_in_ready`` or for the prediction port to
+  take a beat, because the block holds ``pred_in_ready`` low while untaken
+  refined vectors hold ``apply``.
+- ``pred_out_ready`` rises again after any time low.
+
+A neighbor packet that is sent only after the previous block's compensated
+prediction has left is allowed, and only lowers the rate. The 256-cycle block
+rate needs each neighbor and window packet to be complete at least the fit time
+before the previous block's search ends (Cycle budget in the Aloe-LIC
+specification).
 
 
 Reset
@@ -298,9 +347,21 @@ r+5            First edge at which a transfer can complete.
 
 The shortest reset is ``rst_n`` sampled low at a single edge (r = 1), and it
 resets everything. Output beats and vectors that complete at edge 3 or earlier
-are correct results of their blocks. Everything else in flight is discarded, and
-no further part of an unfinished block leaves. After reset the settings are 0,
-so both tools are off until you send picture and slice packets again. Block
-counting restarts, so the next block uses slot 0 and set A, and you restart with
-whole packets of new block commands. Data outputs are not reset and are unknown
-until their first valid.
+are correct results of their blocks. Input beats taken up to edge 3 are
+discarded with everything else in flight, and no further part of an unfinished
+block leaves. After reset the settings are 0, so both tools are off until you
+send picture and slice packets again. Block counting restarts, so the next block
+uses slot 0 and set A, and you restart with whole packets of new block
+commands. Data outputs are not reset and are unknown until their first valid.
+
+
+Scan
+====
+
+While ``scan_en`` is high, every clock gate passes the clock and the sixteen
+chains shift from ``scan_in[k]`` to ``scan_out[k]`` at up to 200 MHz. The chains
+exist only in the netlist. In the RTL ``scan_in`` is unused and ``scan_out`` is
+tied low. Their lengths and polarity are given in the Aloe-LIC integration
+notes. ``scan_en`` must be low in the functional mode. A shift leaves every
+register, the settings included, at an arbitrary value, so a reset must follow
+before functional traffic.

@@ -5,7 +5,7 @@ Aloe-LIC specification
 Aloe-LIC refines the start vector of each inter block by template matching and
 applies local illumination compensation (LIC) to the block's motion-compensated
 prediction. It is built as one flat ASAP7 hard macro, ``aloe_lic``, with one
-clock, ``core_clk``, at 1.0 GHz, about 50,000 cells and eight SRAMs. The
+clock, ``core_clk``, at 1.0 GHz, about 82,000 cells and eight SRAMs. The
 enhanced-compression decoder of the TV and streaming SoC has two decoder pipes,
 and each pipe holds one instance.
 
@@ -14,7 +14,8 @@ reconstructed neighbor samples around the block, the reference window at the
 start vector and, later, the interpolated prediction from motion compensation.
 Aloe-LIC returns the refined vector, which motion compensation uses to
 interpolate, and the compensated prediction. Ports, packet formats and reset
-cycles are given in the interface document.
+cycles are given in the Aloe-LIC interface, and what the decoder top needs to
+place and time the macro in the Aloe-LIC integration notes.
 
 
 Units
@@ -41,7 +42,7 @@ Parameter queue        Holds the pairs of up to four fitted blocks until their
                        predictions have been compensated.
 mv, pred_out FIFOs     Buffer refined vectors and compensated beats.
 ``stall_ctrl``         Registers the stall sources and copies them into four
-                       placement regions.
+                       groups of units.
 ``reset_ctrl``         Synchronises ``rst_n`` and forms the port and core resets.
 =====================  =========================================================
 
@@ -61,11 +62,10 @@ passes the luma pair to the search, which starts on it when the previous
 block's search has ended. The search writes the refined vector into the mv FIFO
 and releases the block's slot and set in the same cycle. ``apply`` takes the
 pairs at the head of the parameter queue, compensates the block's prediction
-packet and releases the entry when the last compensated beat has been written
-into the pred_out FIFO. Released at the start of the packet, the entry would let
-a further block fit and search, and four untaken vectors could then stall
-``apply`` in the middle of a packet that motion compensation is still
-delivering.
+packet and releases the entry when the last beat of the packet enters its
+pipeline. Released at the start of the packet, the entry would let a further
+block fit and search, and four untaken vectors could then stall ``apply`` in
+the middle of a packet that motion compensation is still delivering.
 
 When ``tm_on`` is 0, or neither template is available, the search returns a zero
 displacement within a few cycles, so the refined vector equals the start vector.
@@ -105,9 +105,9 @@ a search time to send them. The deadline run checks this margin.
 When block N+1's left template is the reconstruction of block N, the decoder can
 send N+1's neighbor packet only after N's compensated prediction has left. N's
 search, N's 48 output beats, N+1's 40-cycle neighbor packet and N+1's fit then
-follow one another, about 340 to 365 cycles in all. The
-dependent run reports this as ``dependent_cycles_per_block``, and it is not held
-to 256.
+follow one another. The dependent run reports this interval as
+``dependent_cycles_per_block`` (see Measured figures), and it is not held to
+256.
 
 
 Memories
@@ -255,8 +255,11 @@ adj(r) before the clamp 16 bits, and a SAD of at most 256 x 1023 = 261,888 fits
 
 Each of the nine lanes holds ``LANE_SAMPLES`` sample units. Scale, offset and the
 current template samples are broadcast to all lanes from registers that are
-replicated once per lane row. The current samples come from the slot's read
-port, one word of four samples a cycle.
+replicated once per lane row (``scale_row``, ``offset_row`` and
+``current_row``, three copies each). The copies are marked ``keep``, because
+synthesis otherwise merges equal registers and puts every sample unit back
+behind one driver. The current samples come from the slot's read port, one word
+of four samples a cycle.
 
 In the above band the three candidate rows of a template row read lines L - s, L
 and L + s, one from each bank, and in the left band the three candidate columns
@@ -266,6 +269,13 @@ the lanes move along it, while the other half fetches the first words of the
 next line, so a line change costs no cycles. A crossbar gives each lane its
 ``LANE_SAMPLES`` samples at the lane's offset within the line, from the cache of
 the lane's row in the above band and of its column in the left band.
+
+The fetch phase (``window_phase`` in ``u_search.u_fetch``) selects the window
+of samples in all three line caches. It is copied once per bank
+(``bank_phase[0]`` to ``bank_phase[2]``, marked ``keep``), and each line cache
+takes its own copy, so that no single register drives the selects of all
+three caches. An assertion checks in every cycle out of reset that each copy
+equals ``window_phase``.
 
 A round's turnaround runs from the cycle in which its last template sample
 enters the lanes to the cycle in which the next round's first read data arrive,
@@ -304,13 +314,21 @@ Stall
 =====
 
 The stall is the only back-pressure inside the pipeline. Its sources are two
-registers, one set while the pred_out FIFO holds five or more beats and one set
-while the mv FIFO holds four or more vectors. Each source is copied into a
-register in each of four placement regions, and synthesis keeps the copies. A
-region ORs its two copies and drives its part of ``fit``, ``search`` and
-``apply``, one cycle after the source register changes. The regions are the bank
-channels with ``win_load``, the lane cluster, ``fit`` with ``cmd_unit`` and
-``nbr_fetch``, and ``apply`` with the output FIFOs.
+registers, one set while the pred_out FIFO holds two or more beats and one set
+while the mv FIFO holds four or more vectors. Each source is copied into four
+registers, one for each group of units below, and synthesis keeps the copies.
+Each group ORs its two copies, so it sees the stall one cycle after the source
+register changes. The reset copies of the next section are spread over the same
+four groups.
+
+=====  ====================================  ===========================================
+Copy   Stall drives                          Core reset drives
+=====  ====================================  ===========================================
+0      ``search``                            ``cmd_unit``, ``nbr_fetch``, ``win_load``
+1      ``fit``                               ``search``
+2      ``apply``                             ``fit`` and the parameter queue
+3      The pred_out FIFO's write enable      ``apply``, both output FIFOs, ``stall_ctrl``
+=====  ====================================  ===========================================
 
 The stall holds every pipeline register of ``fit``, ``search`` and ``apply`` and
 the enable of every clock gate in those units. It also gates each SRAM read
@@ -332,14 +350,15 @@ held unit takes them. Without the first rule, an event that a stalled unit keeps
 asserting would act on each stalled cycle and could release a slot twice.
 
 After the write that brings a FIFO to its threshold, the level is registered as
-the source and then copied into the regions, so two more writes can land. A FIFO
-therefore needs its threshold plus two entries.
+the source and then copied into the groups, so two more writes can land. A FIFO
+therefore needs its threshold plus two entries. Each FIFO also has its port
+register behind the entries, which holds the beat or vector on offer.
 
 ========  =========  =======  ================================================
 FIFO      Threshold  Entries  Reason
 ========  =========  =======  ================================================
 mv        4          8        Threshold equal to the parameter-queue depth
-pred_out  5          8        Two writes in flight and one spare entry
+pred_out  2          4        Threshold plus the two writes in flight
 ========  =========  =======  ================================================
 
 With a threshold of four, the mv FIFO raises the stall only when motion
@@ -359,31 +378,36 @@ Reset and clock gating
 ======================
 
 ``rst_n`` is asynchronous at the port. It passes a two-flop synchroniser, then
-one register that forms the port reset, then one register per placement region
-that forms the core reset. With the edges numbered as under Reset in the
-interface document, the port reset is asserted after edge 2 and released after
-edge r+2, and the core reset is asserted after edge 3 and released after edge
-r+3. The port reset clears the handshake registers of all ports one cycle
-before the core reset clears the control registers. The core reset also holds
-the handshake registers, so they rise one edge after the core has left reset.
-Only control registers are reset, synchronously, because the kit's scan flops
-have no asynchronous reset. Data registers and SRAM contents keep their values
-and are written before they are read again.
+one register that forms the port reset, then the four registers of the core
+reset, one for each group in the table under Stall. With the edges numbered as
+in the Reset section of the Aloe-LIC interface, the port reset is asserted
+after edge 2 and released after edge r+2, and the core reset is asserted after
+edge 3 and released after edge r+3. The port reset clears the handshake
+registers of all ports one cycle before the core reset clears the control
+registers. The core reset also holds the handshake registers, so they rise one
+edge after the core has left reset. Only control registers are reset,
+synchronously, because the kit's scan flops have no asynchronous reset. Data
+registers and SRAM contents keep their values and are written before they are
+read again.
 
 Clock gates sit behind the ``clock_gate`` wrapper around the kit's ICGx1 cell.
-They gate the lanes, the line caches, the fit and apply stages and the window
-write queues. A gate in ``fit``, ``search`` or ``apply`` opens only without
-stall, and the write-queue gates follow their own enables. ``scan_en`` drives the
-test enable of all gates. While the core reset is asserted it overrides the
-stall and forces on the enable of each gate that clocks a reset register, so a
-one-cycle reset during a stall still clears ``apply`` and the FIFOs.
+The RTL has 38 of them: one for the datapath of ``fit``, one for the datapath
+of ``apply``, one for each entry of the two output FIFOs (8 and 4) and one for
+each entry of the three window write queues (24). The search has none, and its
+registers hold on the stall through their enables. The ``fit`` and ``apply``
+gates open only without stall, a FIFO entry's gate opens on its write, and the
+write-queue gates follow the registered beat position of the loader.
+``scan_en`` drives the test enable of all gates. While the core reset is
+asserted it overrides the stall and forces on the ``fit`` and ``apply`` gates,
+so a one-cycle reset during a stall still clears ``apply``.
 
 
 Floorplan
 =========
 
 The die is a 3:2 rectangle, taller than wide, sized for 52% starting
-utilization of standard cells and macros together.
+utilization of standard cells and macros together. The plan sized it for
+50,000 cells.
 
 ====================================  ===============
 Item                                  Area (um^2)
@@ -394,50 +418,82 @@ Two template macros, 8.36 x 33.6 um   562
 Sum divided by 0.52                   about 21,700
 ====================================  ===============
 
-A 3:2 rectangle of that area is about 120 um wide and 180 um tall. The outline
-was fixed at RTL freeze by the same calculation from the synthesized netlist,
-which is larger than planned:
+A 3:2 rectangle of that area is about 120 um wide and 180 um tall. The
+synthesized netlist is larger than planned, so the outline was derived again
+from it at RTL freeze, and the floorplan script repeats the derivation from
+the synthesized netlist at every floorplan.
 
-=====================================  ==============
-Item                                   Value
-=====================================  ==============
-Synthesized cells at freeze            82,427
-Standard-cell area                     10,179 um^2
-Macro area                             4,775 um^2
-Core area needed at 52%                28,758 um^2
-Die                                    142.56 x 213.84 um (30,485 um^2)
-Core                                   138.24 x 207.36 um at (2.16, 2.16)
-Starting utilization                   52.17%
-=====================================  ==============
+Every edge lies on a 2.16 um grid, which holds whole sites (0.054 um), rows
+(0.270 um) and the tracks of M1 to M5 (0.036 and 0.048 um). One grid step, m,
+separates the core from the die on each side for the pins and their first
+wires. A die of width w and height 1.5w then holds a core of (w - 2m)(1.5w - 2m),
+so the core area A that the cells and macros need at 52% gives
+w = (5m + sqrt(m^2 + 6A)) / 3. The width is rounded up to a multiple of two grid
+steps, which keeps the height on the grid, and the core takes the whole inner
+width. The core height is A divided by that width, rounded to the nearest grid
+step, so the starting utilization lands slightly above or below 52%. The height
+left over is split evenly above and below the core, with an odd step above.
 
-Every edge lies on a 2.16 um grid, which holds whole sites, rows and the tracks
-of M1 to M5, so the die is the smallest 3:2 rectangle on that grid whose core
-holds the cells at 52%. The flow derives these numbers again from the
-synthesized netlist at each floorplan (``flow/outline.tcl``), and the scan flops
-that replace plain flops after synthesis are not counted.
+==============================================  =====================================
+Outline, run 007                                Value
+==============================================  =====================================
+Synthesized netlist                             82,427 instances (82,419 cells, 8 SRAMs)
+Standard-cell area                              10,179 um^2
+Macro area                                      4,775 um^2
+Core area A needed at 52%                       28,758 um^2
+Die width w from A                              142.06 um
+Die                                             142.56 x 213.84 um (30,485 um^2)
+Core                                            138.24 x 207.36 um at (2.16, 2.16)
+Core area                                       28,665 um^2
+Starting utilization                            52.17%
+Utilization after placement                     54.27%
+Cell and macro area left before the die steps   107 um^2
+Area left before the core height steps          29 um^2
+==============================================  =====================================
 
-=================================  =============================================
-Area                               Contents
-=================================  =============================================
-Upper left                         Window sets in three rows. In row k, bank Ak
-                                   is mirrored so that its pins face east, and
-                                   bank Bk faces west across a 20 um channel
-                                   that holds the set select, the crossbar and
-                                   line cache k.
-Top edge, above the banks          ``win_load`` and its write queues
-Top edge, at the right             ``cmd_unit``
-Middle, east of the banks          The nine lanes as a 3x3 cluster
-Right edge, upper half             Template RAMs with pins facing west, and
-                                   ``nbr_fetch`` beside them
-Between template RAMs and lanes    ``fit``
-Lower right                        ``apply`` with its FIFOs, beside its ports
-Lower left                         Clock entry, reset synchroniser, scan ports
-=================================  =============================================
+The die stays 142.56 x 213.84 um for 14,140 to 15,060 um^2 of cells and
+macros. Above that it steps to the next size (4.32 um wider and 6.48 um
+taller), and because the die area is held to 30,485 um^2 at sign-off, the
+netlist must stay inside that range. Within it, the core height steps once,
+from 207.36 to 209.52 um, when the cells and macros pass 14,984 um^2. The
+macros and the right edge's pin spans below then move up by 2.16 um with the
+core's top edge.
 
-The bank rows, each 42 um tall with a 2 um halo, take about 130 um of the height
-and 53 um of the width (two 16.72 um banks and the channel). The lane cluster
-therefore sits east of x = 53 um, across the middle of the die rather than on
-its exact centre.
+
+Macros
+------
+
+The macro script finds the SRAMs by master and instance name and places them
+from the core's edges. The positions below are those of run 007.
+
+==========================  ===========  ====================  ====================
+Macro                       Orientation  Lower left (um)       Upper right (um)
+==========================  ===========  ====================  ====================
+``u_win_ram_a0.u_macro``    MY           2.160, 157.488        18.880, 199.488
+``u_win_ram_b0.u_macro``    R0           38.860, 157.488       55.580, 199.488
+``u_win_ram_a1.u_macro``    MY           2.160, 114.480        18.880, 156.480
+``u_win_ram_b1.u_macro``    R0           38.860, 114.480       55.580, 156.480
+``u_win_ram_a2.u_macro``    MY           2.160, 71.472         18.880, 113.472
+``u_win_ram_b2.u_macro``    R0           38.860, 71.472        55.580, 113.472
+``u_tmpl_ram0.u_macro``     R0           132.040, 165.888      140.400, 199.488
+``u_tmpl_ram1.u_macro``     R0           132.040, 131.280      140.400, 164.880
+==========================  ===========  ====================  ====================
+
+The window sets stand in three rows at the upper left, row k holding banks Ak
+and Bk. The top row ends 10 um below the core's top edge, snapped down to the
+48 nm M4 pitch so that every SRAM pin lies on a track, which leaves a band under
+the top edge for ``win_load``. The rows stand 1.008 um (21 M4 tracks) apart,
+because with abutting rows the lowest read-data pin of each bank lies within
+the M4 spacing of the bank below, which the router could not mend. Three rows
+take 3 x 42 + 2 x 1.008 = 128.02 um of height. Bank Ak is mirrored so that its
+pins face east, and bank Bk faces west across a channel of 19.98 um (20 um on
+the site grid), so a row takes 16.72 + 19.98 + 16.72 = 53.42 um from the core's
+left edge. The floorplan check holds the lowest row in the upper two thirds of
+the core, which run 007 meets by 0.19 um.
+
+The template RAMs stand flush with the core's right edge, pins facing west, the
+upper one level with the top bank row and the two 1.008 um apart, both in the
+upper half of the core. Every macro has a 2 um halo without rows.
 
 The channel width follows from the routing that it carries. ``win_load`` reaches
 each row from the north with 64 data bits, 8 address bits and about 4 enables,
@@ -447,52 +503,191 @@ across 20 um. With half of them taken by the power straps and the clock, about
 364 remain for 228 nets, while a 10 um channel would leave 182. The channel
 logic (about 1,300 cells of line cache, capture register, set select and
 crossbar, and about 370 hold delay cells at the 148 macro data inputs) fills
-about a quarter of the channel's 840 um^2. The sample buses leave each channel
+about a quarter of the channel's 840 um^2. Each channel also carries a soft
+placement blockage of 50% density, because the wires and hold buffers of every
+bank pin need room beside that logic. The sample buses leave each channel
 eastward over bank Bk on M6, where 656 tracks cross the 42 um height.
 
-======  ============================================================  ====
-Edge    Interfaces, in order                                          Pins
-======  ============================================================  ====
-Top     Reference window at the left, above ``win_load``, then        196
-        commands at the right, above ``cmd_unit``
-Right   Neighbor samples in the upper half beside the template RAMs,  424
-        then prediction in, compensated prediction and refined
-        vector in the lower half beside ``apply``
-Left    ``core_clk`` and ``rst_n`` on the lowest pins                 2
-Bottom  ``scan_en``, ``scan_in``, ``scan_out`` at the left end        33
-======  ============================================================  ====
 
-At one pin per 0.192 um (four M4 tracks) the right edge's 424 pins need 81 um of
-its 180 um, so each group fits beside its unit.
+Logic placement
+---------------
+
+Global placement places the logic without region constraints. In run 007 it
+put the units as below, and the plan's 3x3 lane cluster at the die's centre did
+not form as a block.
+
+======================================  =================================================
+Unit                                    Where run 007 placed it
+======================================  =================================================
+``win_load`` and its write queues       The band under the top edge and the three bank
+                                        channels
+``search``                              East of the banks over the whole height, and the
+                                        lower left under the banks
+``fit``                                 Between the lanes and the template RAMs
+``nbr_fetch``                           The right edge below the template RAMs
+``cmd_unit``                            Under the top edge, at the left end of the
+                                        command pins
+``apply`` and the pred_out FIFO         The lower right, beside their pins
+Parameter queue, mv FIFO                The middle of the die
+======================================  =================================================
+
+
+Pins
+----
+
+The pin script reads the macros' places. The window pins span the top edge above
+the banks, and the commands take the right 40% of the top edge, less 2 um at the
+corner. On the right edge each interface gets four M4 tracks (0.192 um) a pin
+and 2 um more, and the groups stack downward from 1 um below the foot of the
+template RAMs, 1 um apart. Pins on the left and right edges are on M4, those on
+the top and bottom edges on M5, at least four tracks apart.
+
+======  ================================  ====  ===========================
+Edge    Interface                         Pins  Span, run 007 (um)
+======  ================================  ====  ===========================
+Top     Reference window                  130   2.00 to 55.58
+Top     Commands                          66    85.54 to 140.56
+Right   Neighbor samples                  130   103.32 to 130.28
+Right   Prediction in                     130   75.36 to 102.32
+Right   Compensated prediction            130   47.40 to 74.36
+Right   Refined vector                    34    37.87 to 46.40
+Left    ``core_clk``, ``rst_n``           2     2.00 to 5.00
+Bottom  ``scan_en``, ``scan_in``,         33    2.00 to 71.28
+        ``scan_out``
+======  ================================  ====  ===========================
+
+Spans are measured along the edge from the lower-left corner. The right edge's
+424 pins take 92.4 um of the core's height, below the template RAMs and beside
+``nbr_fetch`` and ``apply``.
 
 
 Clock
 =====
 
-``core_clk`` enters at the lower-left corner, where the media subsystem's clock
-spine ends. A trunk on M6 and M7 with a non-default rule of double width and
-spacing runs about 150 um from the pin to the centroid of the placed registers,
-which the clock script computes. A balanced tree below the trunk drives the
-registers and the SRAM clock pins together. The SRAM clock pins are detached
-before tree synthesis and joined to the register tree afterwards, because the
-tree builder would otherwise put them on a separate macro tree that clocks them
-well ahead of the flops and multiplies the hold delay cells at their inputs.
-Insertion delay must stay at or below 350 ps and skew at or below 80 ps at every
-corner.
+``core_clk`` enters on the left edge at the lower-left corner, where the media
+subsystem's clock spine ends. The flow's tree builder builds the tree between
+two of the project's scripts, one run before it and one after it, and the
+clock is routed on M4 to M7. Insertion delay must stay at or below 350 ps and
+skew at or below 80 ps at every corner.
+
+=========================  ======================================================
+Part                       As built
+=========================  ======================================================
+Root                       BUFx24, SLVT, with the buffers that the builder adds on
+                           the long wire from the corner
+Tree buffers               BUFx16f, BUFx12 and BUFx8, all SLVT
+Leaves                     BUFx16f over clusters of up to 24 flops within 60 um
+Clock gates                Split at the tree step into copies of at most 24
+                           flops each, one leaf cluster, and moved to SLVT
+Gated branches             A tree over the gate copies, then a short tree below
+                           each copy
+Register branch            A tree over the ungated flops, behind delay buffers
+                           that balance it against the gated branches
+SRAM clock pins            Held off the net during the tree, then each given a
+                           BUFx12 hung on the register tree
+Routing                    M4 to M7, without a non-default rule
+=========================  ======================================================
+
+Before the tree, every clock gate is split by location into copies, each of
+which drives at most 24 flops and is placed at their centre. Each copy keeps the
+gate's enable and test enable. A gate over more than one cluster needs a subtree
+of its own, and the builder then delays every other branch to match it. In run
+003, with the 38 gates unsplit (the fit's gate alone drove 1,441 flops), the
+builder added 19 delay buffers and insertion reached 504 ps at SS.
+
+The builder puts the gate copies on one branch and the ungated flops on
+another, and balances the two with delay buffers. A gate copy's flops sit
+below the gate and its short tree, so the register branch ends up with three
+delay buffers and two root buffers in series, about 125 ps at SS. The tree is
+built from SLVT buffers, because the LVT tree of the first runs reached 411 ps
+at SS.
+
+The ten SRAM clock pins (one per window bank, and the read and write clocks of
+each template RAM) are taken off the net before the tree. The builder would
+otherwise put them on a macro tree of their own, clocked well ahead of the flops
+around them, and every SRAM input would need more hold delay cells. After the
+tree each pin gets a BUFx12 of its own, because the macro pin loads 25 fF and
+would slow every flop on a shared leaf. The buffer is hung on the tap of the
+ungated tree where its arrival meets the mean arrival of the ungated flops,
+counting 0.15 ps of delay and 0.1 ps of cost per micron of stub and 5 ps of cost
+for each pin already on the tap. Only nets fed from ``core_clk`` through buffers
+are taps, never a gated leaf.
+
+During the tree the flow estimates the clock wire with M5's resistance rather
+than the platform's average of 51 ohm/um, which is closer to the routed clock on
+M4 to M7. After the tree the constraints are read again with the clock
+propagated, and the extra 60 ps of pre-tree setup uncertainty is dropped. Slew
+and capacitance are then repaired, because each split gate's enable net now
+reaches every copy of the gate from the driver that served one gate before.
+Setup and hold follow.
+
+==============================================  ==============================
+Tree of run 007                                 Value
+==============================================  ==============================
+Clock gates after splitting                     236
+Ungated flops, leaf clusters                    4,877 in 204 clusters
+Buffers of the register branch                  227
+Buffers of the gate branch                      74, and 3 below each copy
+Delay buffers added to balance the branches     17
+==============================================  ==============================
+
+=======  ========  ========  ========  ========  ==============  =============
+Run 007  Earliest  Latest    Mean      Skew      Under 350 ps    Under 80 ps
+=======  ========  ========  ========  ========  ==============  =============
+SS       291.2     347.4     319.3     56.2      2.6             23.8
+TT       231.7     278.4     254.3     46.7      71.6            33.3
+FF       201.2     245.4     221.3     44.2      104.6           35.8
+=======  ========  ========  ========  ========  ==============  =============
+
+The arrivals are in ps over all 9,592 register and 10 SRAM clock pins, with
+extracted parasitics, from the project's clock-tree check. It takes the late
+rising arrival with the 5% late derate and the port table's BUFx2 driver on
+``core_clk``, so the figures read slightly high. The last two columns are the
+margins to the limits. With the platform's average clock wire and placement
+parasitics, the same check read 355.1 to 441.1 ps at SS on the tree database of
+run 007, about 94 ps above the routed figure at the latest sink.
+
+The plan's trunk on M6 and M7 with a non-default rule, from the corner to the
+centroid of the registers, is not built. The tree above meets both limits at
+every corner with extracted parasitics. The other arrangements of the gated
+branches that were measured on run 007's placed database all did worse:
+
+- With the gates held off the net during the tree and hung on taps afterwards,
+  the gates piled onto the trunk nets and the latest sink rose to about 550 ps.
+- With the gates resized to x2 or x3 and driving their flops directly, and the
+  builder told to skip the gated nets, the tree read 303 to 431 ps (128 ps of
+  skew) with the platform's clock wire, because the gates form a sparse tree of
+  their own with long leaf wires.
+- The same with larger gate clusters gave 165 ps of skew.
+
+A trunk with a non-default rule was neither built nor measured, so what it would
+take off the register branch is not known.
 
 
 Power grid
 ==========
 
-Rails on M1 and M2 follow the standard-cell rows. Straps on M5 and M6 cover the
-die. The M5 straps cross the SRAMs and connect to their M4 supply stripes, and
-the M6 straps join the M5 straps to the upper grid. Straps on M8 and M9 form the
-top grid, and the M9 straps are the block's VDD and VSS pins. Signals route on
-M1 to M7 only.
+========  ===================================================  ========  ========
+Layer     Use                                                  Width     Pitch
+========  ===================================================  ========  ========
+M1, M2    Rails along the standard-cell rows                   0.018     0.54
+M5        Upright straps over the whole core, which also        0.12      5.4
+          cross the SRAMs and feed their M4 supply pins
+M6        Straps that join M5 to the upper grid                 0.288     5.4
+M7        Sparse straps that carry the top grid down to M6      0.544     21.6
+M8        Top grid                                              1.6       21.6
+M9        Top grid, and the block's VDD and VSS pins            1.6       21.6
+========  ===================================================  ========  ========
+
+Widths and pitches are in um, and each pitch holds one VDD and one VSS strap.
+The via arrays between M6 and M7 and between M8 and M9 are given a wider cut
+pitch, because the default arrays fail the layout checks. Signals route on M2
+to M7 and the clock on M4 to M7, so M8 and M9 carry only the grid.
 
 Static IR drop must stay at or below 3% on each rail. The analysis assumes
 2.0 mW for each 256x64 SRAM and 1.5 mW for each 128x64 SRAM at full load, 15 mW
-for the eight, and the logic power that the workload run's activity gives.
+for the eight, and the logic power that the workload run's activity gives. The
+measured drop is given under Supply in the Aloe-LIC integration notes.
 
 
 Timing
@@ -509,9 +704,11 @@ On-chip variation             5%
 SRAM timing views             Typical only, derated by 10%
 Port budgets                  From the mean clock arrival at the registers
 Before the clock tree         60 ps of extra setup uncertainty
+Repair margins                30% on slew, 20% on capacitance, 10 ps on setup,
+                              20 ps on hold
 ============================  ==================================================
 
-The port budgets are listed with the ports in the interface document. Because
+The port budgets are listed with the ports in the Aloe-LIC interface. Because
 they count from the mean clock arrival at the registers, not from the clock pin,
 the insertion delay is not part of them. An output with a 550 ps budget, such as
 ``win_ready``, leaves its register 1000 - 550 - 30 = 420 ps for clock-to-output,
@@ -522,12 +719,20 @@ Deep paths are cut in the RTL until the worst placed slack at SS is above
 stands for the skew and clock OCV that the tree adds, and it is removed once the
 tree is built.
 
+The flow repairs on estimated parasitics, and sign-off extracts them from the
+routed layout. Run 007 met every limit on the flow's estimates, while its
+sign-off found 123 pins over the slew limit on seven nets, setup 1.9 ps short at
+SS and only 1.1 ps of hold slack at FF. Each repair of slew and capacitance
+therefore works to 30% and 20% inside the Liberty limits, and each timing repair
+keeps 10 ps of setup and 20 ps of hold margin.
+
 The SRAMs need 50 ps of hold in their typical-only view, 55 ps with the derate
 and 63 ps with the hold uncertainty, while a flop gives about 41 ps at FF. Each
-of the 732 macro inputs other than clocks therefore gets two or three delay
-cells, and the kit's HB delay cells are allowed near the macros for this. About
-1,500 such cells are counted in the size estimate. Figures that rest on the SRAM
-views are estimates.
+of the 732 macro inputs other than clocks was therefore expected to need two or
+three delay cells, and the kit's HB delay cells are allowed near the macros for
+this. About 1,500 such cells are counted in the size estimate. The flow
+inserted far fewer hold buffers (see Measured figures). Figures that rest on
+the SRAM views are estimates.
 
 The stall copies, the reset copies and the broadcast registers (scale, offset
 and current template samples) are the high-fanout nets watched at each stage.
@@ -544,10 +749,17 @@ are declared in the RTL, with ``scan_out`` tied low there, and the flow stitches
 the chains by placement. Synthesis maps the flops to types that have a scan
 equivalent, and a script swaps them for the kit's scan flop after floorplan.
 That flop has only an inverted output, so the data invert at each stage of a
-chain. The first stage of the reset synchroniser ends no chain.
+chain, and a chain with an odd number of flops returns its pattern inverted.
 
-LVT is the primary flavour. SLVT is used on critical paths for at most 32% of
-the cells.
+The stitching script cuts the placed die into sixteen stripes of equal flop
+count, left to right, and chain k takes stripe k. Each chain climbs the left
+half of its stripe and comes back down the right half, so both of its ends lie
+near the bottom edge with the scan ports. When the flop count does not divide
+by sixteen, the lowest-numbered chains take one flop more. The first stage of
+the reset synchroniser ends no chain.
+
+LVT is the primary flavour. SLVT is used for the clock tree, the clock gates
+and critical paths, for at most 32% of the cells.
 
 
 Size estimate
@@ -622,22 +834,41 @@ is derived from the netlist of that commit. From the freeze on, an RTL change
 needs a reason from a report, a review finding or a failing test, and is
 recorded in the run table.
 
+Two changes were made after the freeze, both for run 008 and both from run
+007's sign-off reports. The fetch phase is copied once per bank, and the
+broadcast copies of scale, offset and current samples are kept through
+synthesis (see Search). Their failing cases are in the Aloe-LIC design review.
+
+
 Measured figures
 ================
 
-The figures below come from the runs named beside them.
+The figures below come from run 007, the frozen RTL built to GDS and run
+through sign-off in full. Run 008, with the changes above, is in progress, and
+its figures will replace these. The clock tree's figures are under Clock, the
+outline's under Floorplan, and the supply and port figures in the Aloe-LIC
+integration notes.
 
-===============================================  ====================  ==============
-Figure                                           Run                   Value
-===============================================  ====================  ==============
-``cycles_per_block``, 16x16 with chroma          Testbench, workload   229
-``dependent_cycles_per_block``                   Testbench, dependent  388
-Cells and cell area at the chosen LANE_SAMPLES   Synthesis, run 002    82,467, 14,799 um2
-Worst setup slack at SS, both modes              Sign-off timing       not yet measured
-Worst hold slack at FF, both modes               Sign-off timing       not yet measured
-Clock insertion delay and skew, every corner     Sign-off timing       not yet measured
-Hold delay cells at SRAM inputs                  Routed run            not yet measured
-Worst static IR drop per rail                    Sign-off power grid   not yet measured
-SLVT share of cells                              Placed, run 002       4.2%
-Scan chain length                                Scan insertion        599 or 600, run 002
-===============================================  ====================  ==============
+===============================================  ==========================  ==========================
+Figure                                           Source                      Run 007
+===============================================  ==========================  ==========================
+``cycles_per_block``, 16x16 with chroma          Testbench, workload         229
+``dependent_cycles_per_block``                   Testbench, dependent        388
+Cycles per block at the neighbor deadline        Testbench, deadline         229
+Synthesized cells at ``LANE_SAMPLES`` = 2        Sign-off size               82,419
+Placed cells                                     Sign-off                    86,245
+Standard-cell area after routing                 Sign-off                    11,749 um^2
+Worst setup slack at SS, ``func``                Sign-off timing             -1.9 ps on 2 endpoints (open)
+Worst setup slack at SS, ``shift``               Sign-off timing             +824.6 ps
+Worst hold slack at FF, both modes               Sign-off timing             +1.1 ps, at an SRAM input
+                                                                             (estimate)
+Pins over the 320 ps slew limit                  Sign-off electrical         123 at SS on 7 nets (open)
+Hold buffers inserted by the flow                Flow                        114 at the tree, 284 at
+                                                                             global route
+SLVT share of cells                              Own check                   5.50% (4,740 of 86,245)
+Scan chains                                      Own check                   16 of 599 or 600 flops,
+                                                                             9,592 in all
+Signal wire                                      Sign-off routing            459,098 um on M2 to M7
+===============================================  ==========================  ==========================
+
+The testbench gives the same three cycle counts on the RTL changed for run 008.
