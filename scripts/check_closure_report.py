@@ -39,6 +39,10 @@ MERGED = {"Fetch phase (window_phase)": "Fetch phase copies (bank_phase)"}
 
 misses = []
 
+# CLOSURE_SCOPE=nets judges the watched nets alone, with the flow's own extraction. The faults check runs it
+# so, in copies made while sign-off is still running and has written no report.
+NETS_ONLY = os.environ.get("CLOSURE_SCOPE") == "nets"
+
 
 def say(text):
     print(f"closure_report: {text}", flush=True)
@@ -184,6 +188,9 @@ class Report:
     def target(self, name, required, measured, mode, corner, run, met):
         where = ", ".join(part for part in (mode, corner) if part not in ("-", "all", "both"))
         where = f" ({where})" if where else ""
+        if NETS_ONLY:
+            self.targets.append([name, required, measured or "not read", mode, corner, run, "not judged"])
+            return
         if not measured:
             status = "missing"
             measured = "missing"
@@ -198,7 +205,8 @@ class Report:
     def other(self, name, value, run):
         if not value:
             value = "missing"
-            miss(f"no figure for {lower_first(name)}")
+            if not NETS_ONLY:
+                miss(f"no figure for {lower_first(name)}")
         self.others.append([name, value, run])
 
 
@@ -243,7 +251,8 @@ def main():
     say(f"reading {odb}")
 
     # Write a report on any other database beside the logs, so that a fault run never overwrites the hand-off copy
-    default_report = "doc/closure_report.rst" if os.path.realpath(odb) == os.path.realpath(final_odb) else f"{work}/closure_report.rst"
+    handoff = os.path.realpath(odb) == os.path.realpath(final_odb) and not NETS_ONLY
+    default_report = "doc/closure_report.rst" if handoff else f"{work}/closure_report.rst"
     report_file = os.environ.get("CLOSURE_REPORT", default_report)
 
     # Read the limits
@@ -258,6 +267,9 @@ def main():
     signoff_file = os.environ.get("CLOSURE_SIGNOFF_REPORT", "build/signoff/aloe_lic/report.json")
     signoff = None
     matched = False
+    if NETS_ONLY:
+        say("judging the watched nets alone, on the flow's own extraction")
+        signoff_file = os.path.join(work, "no-signoff-report.json")
     try:
         signoff = json.load(open(signoff_file))
         say(f"reading {signoff_file}, verdict {signoff.get('verdict')}")
@@ -266,7 +278,8 @@ def main():
         if not matched:
             miss(f"the sign-off report {shown(signoff_file)} was made from another database")
     except (OSError, ValueError) as error:
-        miss(f"cannot read the sign-off report {shown(signoff_file)}: {error}")
+        if not NETS_ONLY:
+            miss(f"cannot read the sign-off report {shown(signoff_file)}: {error}")
 
     # Time both corners, with sign-off's own parasitics when it judged this database
     corners = {}

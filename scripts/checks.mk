@@ -7,7 +7,7 @@ export FLOW_RESULTS ?= build/flow/results/asap7/aloe_lic/$(FLOW_VARIANT)
 
 OWN_CHECKS := check-four-state check-scan-shift check-vt-mix check-utilization check-clock-tree check-closure-report
 
-.PHONY: own-checks check-faults $(OWN_CHECKS)
+.PHONY: own-checks check-faults check-closure-nets $(OWN_CHECKS)
 
 # Run every check, one at a time, going on after a failure
 own-checks:
@@ -36,6 +36,10 @@ check-clock-tree:
 # Write the hand-off closure report to doc/closure_report.rst
 check-closure-report:
 	python3 $(CHECKS_DIR)/check_closure_report.py
+
+# Judge the watched nets alone, without the sign-off report, as the faults check does
+check-closure-nets:
+	CLOSURE_SCOPE=nets python3 $(CHECKS_DIR)/check_closure_report.py
 
 # Plant one fault for each check and expect each check to fail on it
 FAULT_RESULTS := $(FLOW_RESULTS)

@@ -113,6 +113,6 @@ needs = ["build/flow/results/asap7/aloe_lic/$variant/6_final.odb"]
 [[fault]]
 name = "closure_group_missing"
 build = "FAULT_INPUT=build/flow/results/asap7/aloe_lic/$variant/6_final.odb FAULT_OUTPUT=build/flow/results/asap7/aloe_lic/$variant/6_final.odb openroad -exit -no_init -no_splash -threads 3 scripts/faults/closure_rename.tcl"
-command = "make FLOW_VARIANT=$variant check-closure-report"
+command = "make FLOW_VARIANT=$variant check-closure-nets"
 says = "no net for"
 needs = ["build/flow/results/asap7/aloe_lic/$variant/6_final.odb"]
