@@ -7,9 +7,10 @@ concrete cases through it, and checked again once the specification had been
 written. Rows R1 to R14 come from the first check and S1 to S5 from the second.
 Rows C1 to C10 are the changes to the plan made during closure, each found in
 the run named in its failing case. C8 to C10 are the changes made for run 008,
-which is still in progress, so no sign-off figure covers them yet. Each row
-gives a case that failed, its severity, the fix or the reason for none, and the
-testbench run, check or flow run that covers it.
+and run 008 covers them. Run 008 is not signed off: the clock insertion at SS
+is 1.8 ps over its limit. Each row gives a case that failed, its severity, the
+fix or the reason for none, and the testbench run, check or flow run that
+covers it.
 
 .. list-table::
    :header-rows: 1
@@ -200,10 +201,13 @@ testbench run, check or flow run that covers it.
        directly gave 128 ps of skew, 165 ps with larger clusters.
      - Minor
      - The built tree stands in place of the plan's trunk on M6 and M7 with a
-       non-default rule. It meets both limits at every corner, with three
-       delay buffers and two root buffers in series on its register branch.
-       The trunk itself was neither built nor measured.
-     - Clock-tree check, run 007
+       non-default rule, with three delay buffers and two root buffers in
+       series on its register branch. It met both limits at every corner in
+       run 007. In run 008 its latest sink at SS, an SRAM clock pin, is 1.8 ps
+       over the 350 ps insertion limit. The trunk itself was neither built nor
+       measured.
+     - Clock-tree check, run 007, and in run 008 the same check, which fails
+       at SS
    * - C5
      - The window write-queue gate enables were formed from ``win_valid``,
        whose 550 ps budget leaves 450 ps of the cycle, while the gates' clock
@@ -242,8 +246,9 @@ testbench run, check or flow run that covers it.
        (``u_search.u_fetch.bank_phase[0..2]``, kept through synthesis), and
        each line cache takes its own copy. An assertion checks that each copy
        equals ``window_phase``.
-     - All eleven testbench runs with the assertion, coverage and mutants,
-       which pass on the changed RTL. Run 008 is in progress.
+     - Sign-off setup at SS, run 008, met by 7.2 ps. The fetch-phase paths no
+       longer lead. The testbench runs with the assertion, coverage and
+       mutants pass.
    * - C9
      - Synthesis merged the per-row broadcast copies, leaving 10
        ``scale_row``, 16 ``offset_row`` and 20 ``current_row`` flops for the
@@ -252,8 +257,8 @@ testbench run, check or flow run that covers it.
      - Moderate
      - The copies carry ``keep``, so each lane row keeps its own registers
        through synthesis.
-     - Testbench, coverage and mutants, which pass on the changed RTL. Run
-       008 and its closure report are in progress.
+     - The synthesized netlist of run 008, which has all 30, 48 and 60
+       copies, and the testbench, coverage and mutants, which pass.
    * - C10
      - Run 007's sign-off found 123 pins over the 320 ps slew limit on seven
        nets, which the flow's repair had passed on estimated parasitics. Five
@@ -265,4 +270,5 @@ testbench run, check or flow run that covers it.
        tree step. Each repair of slew and capacitance works 30% and 20% inside
        the limits, and each timing repair keeps 10 ps of setup and 20 ps of
        hold margin.
-     - Run 008, in progress, with sign-off's electrical and slack checks
+     - Sign-off electrical and slack checks, run 008. No pin is over the
+       slew limit at any corner, and hold is met by 15.0 ps at FF.

@@ -9,11 +9,11 @@ in the Aloe-LIC interface, and the floorplan and clock tree in the Aloe-LIC
 specification. This note tells you what to do with the views when you place,
 connect, time and verify the macro in the decoder top.
 
-Every figure from a run is in one of two tables, the clock table under Clock
-and the table under Figures at the end, and each names its run. The current
-figures come from run 007, which is not signed off (see Figures). Run 008,
-which carries the fixes for its two open items, is in progress, and its views
-and figures will replace these.
+Every figure from a run is in one of three tables, the view table under
+Hand-off views, the clock table under Clock and the table under Figures at the
+end, and each names its run. The views and figures come from run 008. Run 008
+is not signed off: the clock insertion at SS is 1.8 ps over its limit (see
+Figures).
 
 
 Hand-off views
@@ -24,29 +24,30 @@ view is made from the flow's final database, or copied from its final GDS, and
 is written again only when its own input changes. The step ends with a list of
 the views and their sizes.
 
-=======================  =======================================================
-View                     How it is made
-=======================  =======================================================
-``aloe_lic.gds``         The flow's final GDS, copied.
-``aloe_lic.lef``         OpenROAD's abstract. The 655 signal pins are on M4 (left
+=======================  =========================================================  ===========
+View                     How it is made                                             Run 008
+                                                                                    (bytes)
+=======================  =========================================================  ===========
+``aloe_lic.gds``         The flow's final GDS, copied.                              108,840,098
+``aloe_lic.lef``         OpenROAD's abstract. The 655 signal pins are on M4 (left   105,846
                          and right edges) and M5 (top and bottom edges), and VDD
                          and VSS are the M9 straps. Every layer that the block
                          uses is obstructed over the whole outline.
-``aloe_lic.v``           The final netlist with scan flops and stitched chains.
+``aloe_lic.v``           The final netlist with scan flops and stitched chains.     10,820,211
                          Taps, fill and decap cells are left out.
-``aloe_lic.spef``        Extracted by OpenRCX with the platform's rule set, as
+``aloe_lic.spef``        Extracted by OpenRCX with the platform's rule set, as      125,769,076
                          in the flow's final report.
-``aloe_lic_ss.lib``      Timing models written by ``write_timing_model`` at
-``aloe_lic_tt.lib``      SS (0.63 V, 100 C), TT and FF. Each corner has a
-``aloe_lic_ff.lib``      session of its own with only its own libraries, the
+``aloe_lic_ss.lib``      Timing models written by ``write_timing_model`` at         473,589
+``aloe_lic_tt.lib``      SS (0.63 V, 100 C), TT and FF. Each corner has a           473,321
+``aloe_lic_ff.lib``      session of its own with only its own libraries, the        473,297
                          extracted parasitics and the propagated clock, so the
                          fast view keeps its own clock-to-output. The constraints
                          are read without a driving cell on any input.
-``aloe_lic_func.sdc``    The functional constraints as the timer reads them,
+``aloe_lic_func.sdc``    The functional constraints as the timer reads them,        302,763
                          written by ``write_sdc``.
-``aloe_lic_shift.sdc``   The scan shift constraints (5.0 ns, ``scan_en`` held
+``aloe_lic_shift.sdc``   The scan shift constraints (5.0 ns, ``scan_en`` held       292,968
                          high), written the same way.
-=======================  =======================================================
+=======================  =========================================================  ===========
 
 The SDC files are written out rather than copied, because the source
 constraints call the sign-off tool's own procedures to find the register
@@ -93,13 +94,13 @@ in their arcs, and they give its shortest and longest branch as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``core_clk``.
 
 =======  ==============  ==============  =============================
-Run 007  Mean arrival    Spread of the   Clock tree path in the timing
+Run 008  Mean arrival    Spread of the   Clock tree path in the timing
          at the port     port registers  model, min and max (rise)
          registers
 =======  ==============  ==============  =============================
-SS       296.6 ps        26.4 ps         246.5 ps, 313.4 ps
-TT       236.6 ps        21.1 ps         199.1 ps, 253.7 ps
-FF       206.1 ps        22.0 ps         175.0 ps, 225.7 ps
+SS       298.5 ps        30.9 ps         241.1 ps, 315.6 ps
+TT       237.2 ps        25.2 ps         194.6 ps, 256.4 ps
+FF       206.2 ps        24.9 ps         170.5 ps, 228.8 ps
 =======  ==============  ==============  =============================
 
 The mean arrival and the spread come from sign-off's clock check over the
@@ -237,55 +238,64 @@ What the top must do
 Figures
 =======
 
-The figures of run 007 follow, from ``signoff run`` on its final database, the
-project's own checks on the same database, and ``make views``. Run 007 is
-SIGNOFF OPEN: the first two rows are its open items, and run 008 carries the
-changes that address them. A figure marked as an estimate rests on the SRAMs'
-typical-only views or on the assumed SRAM power.
+The figures of run 008 follow, from ``signoff run`` on its final database, the
+project's own checks on the same database, and ``make views``. Run 008 is not
+signed off: the clock insertion at SS is 1.8 ps over its limit. The first two
+rows give that open item, and the insertion delay and skew at every corner are
+under Clock in the Aloe-LIC specification. A figure marked as an estimate rests
+on the SRAMs' typical-only views or on the assumed SRAM power.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 36 18 12
 
    * - Figure
-     - Run 007
+     - Run 008
      - Source
      - Estimate
+   * - Latest clock arrival at SS, SRAM clock pins (limit 350 ps)
+     - 351.8 ps, 1.8 ps over the limit (open)
+     - Clock-tree check
+     - Yes
+   * - Latest clock arrival at SS, registers (limit 350 ps)
+     - 350.6 ps, 0.6 ps over the limit (open)
+     - Clock-tree check
+     - No
    * - Worst setup slack at SS, ``func``
-     - -1.9 ps on 2 of 20,024 endpoints, from
-       ``u_search.u_fetch.window_phase[0]`` to a lane's reference register
+     - +7.2 ps, from ``win_data[75]`` through its hold buffer to a window
+       write-queue entry register
      - Sign-off timing
      - No
    * - Pins over the 320 ps slew limit
-     - 123 at SS, on seven nets
+     - None at any corner. The worst slew is 264.4 ps at SS.
      - Sign-off electrical
      - No
    * - Worst hold slack at FF, both modes
-     - +1.1 ps, at a data input of ``u_win_ram_a2``
+     - +15.0 ps, at a data input of ``u_win_ram_b2``
      - Sign-off timing
      - Yes
    * - Worst setup slack of an output at SS
-     - +195.7 ps, ``mv_valid``
+     - +226.4 ps, ``mv_valid``
      - Sign-off timing
      - No
    * - Worst hold slack of an output at FF
-     - +50.4 ps, ``pred_out_data``
+     - +34.8 ps, ``scan_out[13]``
      - Sign-off timing
      - No
    * - Reference register of the port delays in ``aloe_lic_func.sdc``
-     - ``u_win_load.g_queue[2].u_queue.g_entry[2].stored_data[33]``
+     - ``u_mv_fifo.g_entry[6].stored[0]``
      - ``make views``
      - No
    * - Largest input pin capacitance
-     - 23.0 fF on a ``pred_in_data`` bit, 20.9 fF on ``mv_ready``
+     - 11.5 fF on ``mv_ready``, 9.6 fF on a ``pred_in_data`` bit
      - SS timing model
      - No
    * - Scan chains 0 to 7
-     - 600 flops each, pattern out true
+     - 606 flops each, pattern out true
      - Scan shift check
      - No
    * - Scan chains 8 to 15
-     - 599 flops each, pattern out inverted
+     - 605 flops each, pattern out inverted
      - Scan shift check
      - No
    * - Static IR drop, VDD
@@ -301,11 +311,15 @@ typical-only views or on the assumed SRAM power.
      - Derived from the two rows above
      - Yes
    * - Power in the bench workload
-     - 69.73 mW
+     - 69.74 mW
      - Sign-off power
      - Yes
    * - DRC
-     - Clean on 66 of the die's 330 windows, with 26,740 markers in 16 rules
+     - Clean on 66 of the die's 330 windows, with 26,481 markers in 17 rules
        that stock blocks also break counted apart
      - Sign-off DRC
+     - No
+   * - LVS
+     - Clean
+     - Sign-off LVS
      - No

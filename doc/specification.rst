@@ -451,6 +451,9 @@ Cell and macro area left before the die steps   107 um^2
 Area left before the core height steps          29 um^2
 ==============================================  =====================================
 
+Run 008 kept this die and core. Its netlist has 82,007 cells besides the eight
+SRAMs, and its utilization is 52.18% at the start and 54.45% after placement.
+
 The die stays 142.56 x 213.84 um for 14,140 to 15,060 um^2 of cells and
 macros. Above that it steps to the next size (4.32 um wider and 6.48 um
 taller), and because the die area is held to 30,485 um^2 at sign-off, the
@@ -632,24 +635,29 @@ Delay buffers added to balance the branches     17
 ==============================================  ==============================
 
 =======  ========  ========  ========  ========  ==============  =============
-Run 007  Earliest  Latest    Mean      Skew      Under 350 ps    Under 80 ps
+Run 008  Earliest  Latest    Mean      Skew      Under 350 ps    Under 80 ps
 =======  ========  ========  ========  ========  ==============  =============
-SS       291.2     347.4     319.3     56.2      2.6             23.8
-TT       231.7     278.4     254.3     46.7      71.6            33.3
-FF       201.2     245.4     221.3     44.2      104.6           35.8
+SS       288.1     351.8     321.3     63.7      -1.8            16.3
+TT       227.9     282.4     254.9     54.5      67.6            25.5
+FF       196.9     249.4     221.4     52.6      100.6           27.4
 =======  ========  ========  ========  ========  ==============  =============
 
-The arrivals are in ps over all 9,592 register and 10 SRAM clock pins, with
-extracted parasitics, from the project's clock-tree check. It takes the late
-rising arrival with the 5% late derate and the port table's BUFx2 driver on
-``core_clk``, so the figures read slightly high. The last two columns are the
-margins to the limits. With the platform's average clock wire and placement
-parasitics, the same check read 355.1 to 441.1 ps at SS on the tree database of
-run 007, about 94 ps above the routed figure at the latest sink.
+The arrivals are in ps over all 9,688 register and 10 SRAM clock pins, with
+sign-off's extracted parasitics, from the project's clock-tree check. It takes
+the late rising arrival with the 5% late derate and the port table's BUFx2
+driver on ``core_clk``, so the figures read slightly high. The last two columns
+are the margins to the limits.
+
+Run 008 misses the insertion limit at SS by 1.8 ps, at an SRAM clock pin. The
+SRAM clock pins arrive at 317.3 to 351.8 ps and the registers at 288.1 to
+350.6 ps, so the latest register is also 0.6 ps over. Run 007's tree met both
+limits at every corner, with its latest sink at 347.4 ps at SS. With the
+platform's average clock wire and placement parasitics, the same check read
+355.1 to 441.1 ps at SS on the tree database of run 007, about 94 ps above that
+run's routed figure at the latest sink.
 
 The plan's trunk on M6 and M7 with a non-default rule, from the corner to the
-centroid of the registers, is not built. The tree above meets both limits at
-every corner with extracted parasitics. The other arrangements of the gated
+centroid of the registers, is not built. The other arrangements of the gated
 branches that were measured on run 007's placed database all did worse:
 
 - With the gates held off the net during the tree and hung on taps afterwards,
@@ -724,7 +732,9 @@ routed layout. Run 007 met every limit on the flow's estimates, while its
 sign-off found 123 pins over the slew limit on seven nets, setup 1.9 ps short at
 SS and only 1.1 ps of hold slack at FF. Each repair of slew and capacitance
 therefore works to 30% and 20% inside the Liberty limits, and each timing repair
-keeps 10 ps of setup and 20 ps of hold margin.
+keeps 10 ps of setup and 20 ps of hold margin. With these margins the sign-off
+of run 008 found no pin over a limit at any corner, setup met by 7.2 ps at SS
+and hold by 15.0 ps at FF.
 
 The SRAMs need 50 ps of hold in their typical-only view, 55 ps with the derate
 and 63 ps with the hold uncertainty, while a flop gives about 41 ps at FF. Each
@@ -837,38 +847,49 @@ recorded in the run table.
 Two changes were made after the freeze, both for run 008 and both from run
 007's sign-off reports. The fetch phase is copied once per bank, and the
 broadcast copies of scale, offset and current samples are kept through
-synthesis (see Search). Their failing cases are in the Aloe-LIC design review.
+synthesis (see Search). Run 008 builds the RTL of commit 4c2bfb7, which holds
+both. Their failing cases are in the Aloe-LIC design review.
 
 
 Measured figures
 ================
 
-The figures below come from run 007, the frozen RTL built to GDS and run
-through sign-off in full. Run 008, with the changes above, is in progress, and
-its figures will replace these. The clock tree's figures are under Clock, the
-outline's under Floorplan, and the supply and port figures in the Aloe-LIC
-integration notes.
+The figures below come from run 008, the RTL of commit 4c2bfb7 built to GDS and
+run through sign-off. Run 008 is not signed off: the clock insertion at SS is
+1.8 ps over its limit (see Clock). The clock tree's other figures are under
+Clock, the outline's under Floorplan, and the supply and port figures in the
+Aloe-LIC integration notes.
 
 ===============================================  ==========================  ==========================
-Figure                                           Source                      Run 007
+Figure                                           Source                      Run 008
 ===============================================  ==========================  ==========================
 ``cycles_per_block``, 16x16 with chroma          Testbench, workload         229
 ``dependent_cycles_per_block``                   Testbench, dependent        388
 Cycles per block at the neighbor deadline        Testbench, deadline         229
-Synthesized cells at ``LANE_SAMPLES`` = 2        Sign-off size               82,419
-Placed cells                                     Sign-off                    86,245
-Standard-cell area after routing                 Sign-off                    11,749 um^2
-Worst setup slack at SS, ``func``                Sign-off timing             -1.9 ps on 2 endpoints (open)
-Worst setup slack at SS, ``shift``               Sign-off timing             +824.6 ps
-Worst hold slack at FF, both modes               Sign-off timing             +1.1 ps, at an SRAM input
+Synthesized cells at ``LANE_SAMPLES`` = 2        Sign-off size               82,007 (75,433 without
+                                                                             buffers and ties)
+Broadcast and fetch-phase flops in the netlist   Flow                        30 ``scale_row``, 48
+                                                                             ``offset_row``, 60
+                                                                             ``current_row``, 6
+                                                                             ``bank_phase``
+Registers                                        Sign-off size               9,688
+Placed cells                                     Sign-off                    90,595
+Standard-cell area after routing                 Sign-off                    12,224 um^2
+Worst setup slack at SS, ``func``                Sign-off timing             +7.2 ps, from ``win_data[75]``
+                                                                             to a window write-queue
+                                                                             register
+Worst setup slack at SS, ``shift``               Sign-off timing             +809.6 ps
+Worst hold slack at FF, both modes               Sign-off timing             +15.0 ps, at an SRAM input
                                                                              (estimate)
-Pins over the 320 ps slew limit                  Sign-off electrical         123 at SS on 7 nets (open)
-Hold buffers inserted by the flow                Flow                        114 at the tree, 284 at
+Pins over the 320 ps slew limit                  Sign-off electrical         None at any corner, worst
+                                                                             264.4 ps at SS
+Hold buffers inserted by the flow                Flow                        95 at the tree, 459 at
                                                                              global route
-SLVT share of cells                              Own check                   5.50% (4,740 of 86,245)
-Scan chains                                      Own check                   16 of 599 or 600 flops,
-                                                                             9,592 in all
-Signal wire                                      Sign-off routing            459,098 um on M2 to M7
+SLVT share of cells                              Own check                   5.86% (5,313 of 90,595)
+Scan chains                                      Own check                   16 of 605 or 606 flops,
+                                                                             9,688 in all
+Signal wire                                      Sign-off routing            447,785 um on M2 to M7
 ===============================================  ==========================  ==========================
 
-The testbench gives the same three cycle counts on the RTL changed for run 008.
+In the netlist ``window_phase`` is merged into one of the ``bank_phase`` copies.
+Run 007's RTL gave the same three cycle counts.

@@ -15,6 +15,7 @@ Run    Commit    Stage reached     WNS         TNS        Hold      Overflow    
 005    dfad368   detailed route    -22.1       -140       +10.0     0           605 left   n/a     ``005-first-full-pass.rst``
 006    f28869d   detailed route    +0.04       0          +10.0     0           4 left     16,629  ``006-frozen-rtl.rst``
 007    74cb862   sign-off          -1.9        -3.1       +1.1      0           clean      16,524  ``007-first-signoff.rst``
+008    3992fb9   sign-off          +7.2        0          +15.0     0           clean      17,111  ``008-closure.rst``
 =====  ========  ================  ==========  =========  ========  ==========  =========  ======  ======================================
 
 Run 002 includes the extra 60 ps of pre-tree setup uncertainty. Runs 003 to 005 give
@@ -24,3 +25,6 @@ detailed routing, so its DRC column gives the router's count when it stopped. Ru
 gives the flow's global-route figures and the router's count after its last pass;
 its routed database was lost before the final stage. Run 007 builds the RTL of f28869d
 with the flow of 74cb862 and gives sign-off figures with extracted parasitics.
+Run 008 builds the RTL of 4c2bfb7 with the flow of 3992fb9 and gives sign-off
+figures. Its area is the final report's design area, on which run 007 read
+16,636 um2.
