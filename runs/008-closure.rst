@@ -143,3 +143,51 @@ Fetch phase, BUFx5 over 64 loads                             over 320 ps  under 
 The run 008 column gives the sign-off bound, the worst pin of the whole
 design, rather than each net's own figure; the closure report gives the
 watched nets' transitions per copy.
+
+Second sign-off run
+===================
+
+With the closure check's nets scope in the faults entry and one pending row
+for the clock-tree fault, ``signoff run signoff/aloe_lic.toml -j 10`` gave:
+
+::
+
+    SIGNOFF OPEN aloe_lic (not signed off): 29 passed; open: faults; not applicable: frozen, antenna, rebuilt, levels
+
+Its main lines are in ``008-signoff.txt``, and its worst paths at SS and FF
+in ``008-worst-paths.txt``. The closure check's clean copy passed, and so did
+``record`` against the first run's figures.
+
+The project's own checks
+========================
+
+==============  ======  =========================================================
+Check           Result  Figures
+==============  ======  =========================================================
+four_state      PASS    597 cycles, 8 commands, 86 output transfers
+scan_shift      PASS    16 chains, 606 flops (0 to 7, not inverting) and 605
+                        (8 to 15, inverting), 9,688 in all
+vt_mix          PASS    SLVT 5,313 of 90,595 cells, 5.86% (at most 32%)
+utilization     PASS    starting 52.18%, placed 54.45%
+clock_tree      FAIL    SS insertion 351.8 ps above 350
+==============  ======  =========================================================
+
+``make check-faults`` caught all six planted faults. The clock-tree fault is
+caught only in the sense that the check fails; it fails on the clean database
+too, so this run does not show the fault as the cause.
+
+Clock insertion and skew over all 9,688 register and 10 SRAM clock pins, with
+sign-off's SPEF:
+
+======  ========  ========  ========  ========
+Corner  Earliest  Latest    Mean      Skew
+======  ========  ========  ========  ========
+SS      288.1 ps  351.8 ps  321.3 ps  63.7 ps
+TT      227.9 ps  282.4 ps  254.9 ps  54.5 ps
+FF      196.9 ps  249.4 ps  221.4 ps  52.6 ps
+======  ========  ========  ========  ========
+
+The latest sink at SS is an SRAM clock pin (SRAM pins 317.3 to 351.8 ps,
+registers 288.1 to 350.6 ps). Run 007 read 347.4 ps. Nothing in this run
+shortened the gated branches, which the register branch's delay buffers
+balance, so the limit is missed by 1.8 ps. This stays open.
