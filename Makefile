@@ -40,13 +40,15 @@ ci:
 # Whole flow to GDS, then sign-off, the project's own checks and their faults, and the hand-off views
 # With ECO=1 the ECO stage runs on the routed database, and everything after it judges the ECO's database.
 # Every step runs, and the target fails at the end if any of them failed.
+# SIGNOFF_FLAGS passes --release or --record to the sign-off run.
 ECO ?= 0
+SIGNOFF_FLAGS ?=
 SIGNOFF_VARIANT = $(if $(filter 1,$(ECO)),$(FLOW_VARIANT)_eco,$(FLOW_VARIANT))
 SIGNOFF_ON = FLOW_VARIANT=$(SIGNOFF_VARIANT) FLOW_RESULTS=build/flow/results/asap7/aloe_lic/$(SIGNOFF_VARIANT)
 
 signoff: $(if $(filter 1,$(ECO)),eco-stage,final)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(SIGNOFF_ON) || status=1; \
 	$(MAKE) --no-print-directory check-faults $(SIGNOFF_ON) || status=1; \
 	$(MAKE) --no-print-directory views $(SIGNOFF_ON) || status=1; \

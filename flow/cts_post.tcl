@@ -115,6 +115,82 @@ proc hang {pins} {
     }
 }
 
+# Take delay buffers off the register branch's trunk while that branch ends late
+# The builder balances the register branch against the gated branches by its own delay model. In run 008 the
+# latest ungated flop arrived 21 ps after the latest gated one, and 23 ps by the estimate here, and it set the
+# insertion delay. A trunk buffer comes out while that brings the two latest arrivals closer.
+proc register_root {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clkbuf_regs_* [$inst getName]]} {
+            return $inst
+        }
+    }
+    error "no root buffer of the register branch"
+}
+
+proc trunk_delay_buffer {} {
+    set net [[[register_root] findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set loads [expr {[llength [$net getITerms]] - 1}]
+        if {[string match delaybuf_* [$inst getName]] && $loads == 1} {
+            return $inst
+        }
+    }
+    return NULL
+}
+
+proc latest_arrivals {} {
+    set ungated {}
+    set gated {}
+    set nets [list [[ord::get_db_block] findNet core_clk]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match BUF* $master]} {
+                set output [output_net [$iterm getInst]]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
+            } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                foreach sink [clock_sinks $iterm] {
+                    lappend gated [late_arrival $sink]
+                }
+            } elseif {[string match SDFH* $master] || [string match DFF* $master]} {
+                lappend ungated [late_arrival $iterm]
+            }
+        }
+    }
+    puts [format "Clock tree: %d ungated flops up to %.1f ps, %d gated flops up to %.1f ps" [llength $ungated] \
+        [tcl::mathfunc::max {*}$ungated] [llength $gated] [tcl::mathfunc::max {*}$gated]]
+    return [list [tcl::mathfunc::max {*}$ungated] [tcl::mathfunc::max {*}$gated]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+while {1} {
+    lassign [latest_arrivals] ungated_latest gated_latest
+    set buffer [trunk_delay_buffer]
+    if {$buffer eq "NULL"} break
+    set stage_delay [expr {[late_arrival [$buffer findITerm Y]] - [late_arrival [$buffer findITerm A]]}]
+    if {$ungated_latest - $gated_latest < $stage_delay / 2} break
+    puts [format "Clock tree: %s taken off the register trunk, %.1f ps" [$buffer getName] $stage_delay]
+    set input_net [[$buffer findITerm A] getNet]
+    set removed_net [output_net $buffer]
+    foreach iterm [$removed_net getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $removed_net
+    estimate_parasitics -placement
+}
+
 # Buffer each SRAM clock pin
 # The macro pin loads 25 fF, which would slow every flop on a shared leaf, so each SRAM gets a BUFx12 of its own.
 set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]

@@ -33,8 +33,10 @@ place: floorplan
 cts: place
 	$(STAGE) cts -- $(ORFS)
 
+# Route on fourteen threads, which took run 008's detailed route to 1 h 26 min at a peak of 30.8 GB.
+# Nothing else of this size may run beside it on a 47 GB machine.
 route: cts
-	$(STAGE) route -- $(ORFS)
+	$(STAGE) route -- $(ORFS) NUM_CORES=14
 
 final: route
 	$(STAGE) final -- $(ORFS)
