@@ -66,3 +66,9 @@ $(VIEWS_DIR)/aloe_lic_func.sdc: $(VIEWS_ODB) $(VIEWS_PARASITICS) $(VIEWS_SDC) $(
 $(VIEWS_DIR)/aloe_lic_shift.sdc: VIEWS_MODE_SDC = $(VIEWS_SHIFT_SDC)
 $(VIEWS_DIR)/aloe_lic_shift.sdc: $(VIEWS_ODB) $(VIEWS_PARASITICS) $(VIEWS_SHIFT_SDC) $(VIEWS_SCRIPTS)/write_sdc.tcl $(VIEWS_COMMON)
 	@VIEWS_MODE=shift $(VIEWS_RUN) $(VIEWS_SCRIPTS)/write_sdc.tcl
+
+.PHONY: check-views-read
+
+# Read the views as the top does and hold them to the limits
+check-views-read:
+	@python3 scripts/read_views.py $(VIEWS_DIR) signoff/aloe_lic.limits.toml
