@@ -39,19 +39,31 @@ ci:
 
 # Whole flow to GDS, then sign-off, the project's own checks and their faults, and the hand-off views
 # With ECO=1 the ECO stage runs on the routed database, and everything after it judges the ECO's database.
-# Every step runs, and the target fails at the end if any of them failed.
-# SIGNOFF_FLAGS passes --release or --record to the sign-off run.
+# RECORD=1 writes the sign-off run's figures to runs/signoff.csv. RELEASE=1 then applies the release bars in a
+# second run with its own folder, beside the own checks, since a release run compares with the record and
+# can't write it. Every step runs, and the target fails at the end if any of them failed.
 ECO ?= 0
-SIGNOFF_FLAGS ?=
+RECORD ?= 0
+RELEASE ?= 0
 SIGNOFF_VARIANT = $(if $(filter 1,$(ECO)),$(FLOW_VARIANT)_eco,$(FLOW_VARIANT))
 SIGNOFF_ON = FLOW_VARIANT=$(SIGNOFF_VARIANT) FLOW_RESULTS=build/flow/results/asap7/aloe_lic/$(SIGNOFF_VARIANT)
+SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT)
 
 signoff: $(if $(filter 1,$(ECO)),eco-stage,final)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_RUN) -j $(JOBS) $(if $(filter 1,$(RECORD)),--record) || status=1; \
+	if [ "$(RELEASE)" = 1 ]; then \
+		mkdir -p build/signoff; \
+		$(SIGNOFF_RUN) -j $(JOBS) --release --out build/signoff/release > build/signoff/release.log 2>&1 & release=$$!; \
+	fi; \
 	$(MAKE) --no-print-directory own-checks $(SIGNOFF_ON) || status=1; \
 	$(MAKE) --no-print-directory check-faults $(SIGNOFF_ON) || status=1; \
 	$(MAKE) --no-print-directory views $(SIGNOFF_ON) || status=1; \
+	$(MAKE) --no-print-directory check-views-read || status=1; \
+	if [ "$(RELEASE)" = 1 ]; then \
+		wait $$release || status=1; \
+		grep -E '^(SIGNOFF|  )' build/signoff/release.log | tail -40; \
+	fi; \
 	exit $$status
 
 include flow/flow.mk

@@ -272,3 +272,15 @@ covers it.
        hold margin.
      - Sign-off electrical and slack checks, run 008. No pin is over the
        slew limit at any corner, and hold is met by 15.0 ps at FF.
+   * - C11
+     - The clock insertion at SS read 351.8 ps in run 008 against the
+       specification's 350 ps, at an SRAM clock pin hung on the register
+       branch, with registers up to 350.6 ps. The tree builder had balanced
+       the register branch late, so that its latest flop arrived 20.7 ps after
+       the latest gated flop.
+     - Moderate
+     - After the tree, the flow compares the latest arrivals of the register
+       branch and the gated branches and takes series delay buffers off the
+       register trunk while that brings them closer. Run 009 took one off.
+     - The clock-tree check at SS, TT and FF on run 009, with sign-off's
+       extracted parasitics.

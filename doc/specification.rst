@@ -585,7 +585,8 @@ Clock gates                Split at the tree step into copies of at most 24
 Gated branches             A tree over the gate copies, then a short tree below
                            each copy
 Register branch            A tree over the ungated flops, behind delay buffers
-                           that balance it against the gated branches
+                           that balance it against the gated branches, less
+                           those that the flow takes off after the tree
 SRAM clock pins            Held off the net during the tree, then each given a
                            BUFx12 hung on the register tree
 Routing                    M4 to M7, without a non-default rule
@@ -604,6 +605,15 @@ below the gate and its short tree, so the register branch ends up with three
 delay buffers and two root buffers in series, about 125 ps at SS. The tree is
 built from SLVT buffers, because the LVT tree of the first runs reached 411 ps
 at SS.
+
+The builder's own delay model leaves the register branch late. In run 008 its
+latest flop arrived 20.7 ps after the latest gated flop at SS, and together
+with an SRAM clock pin on that branch it set the insertion delay at 351.8 ps.
+After the tree, the flow therefore compares the latest arrivals of the two
+branches on estimated parasitics, and takes a series delay buffer off the
+register trunk while that brings them closer. In run 009 it took one BUFx24
+off (22.3 ps by the estimate), so the branch keeps two delay buffers and two
+root buffers in series. The gated flops then set the latest arrival.
 
 The ten SRAM clock pins (one per window bank, and the read and write clocks of
 each template RAM) are taken off the net before the tree. The builder would

@@ -136,11 +136,12 @@ Other targets:
 | `make bench` | Runs the fourteen testbench runs under `signoff` |
 | `make function` | Runs the testbench, coverage and mutants under `signoff` (the goals need the layout's die area, so the whole run judges them) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Runs the flow to that stage in `build/flow`; a stage runs again only when the content of its inputs changes |
-| `make signoff` | Runs the flow to GDS, `signoff run`, the project's own checks, their faults and the views; fails at the end if any step failed. With `ECO=1` it runs the ECO stage first and judges its database |
+| `make signoff` | Runs the flow to GDS, `signoff run`, the project's own checks, their faults and the views; fails at the end if any step failed. With `ECO=1` it runs the ECO stage first and judges its database, and `SIGNOFF_FLAGS="--release --record"` makes the sign-off run the release run |
 | `make eco` | Extracts the routed database with sign-off's parasitics step, repairs it on that SPEF and routes the changed nets (variant `base_eco`) |
 | `make own-checks` | Runs the project's own checks on the final database |
 | `make check-faults` | Plants one fault for each own check and expects each check to fail |
 | `make views` | Writes the hand-off views into `build/views/`: GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF, and the SDC of both modes |
+| `make check-views-read` | Reads the views in `build/views/` as the top does: LEF pins, supply straps and obstructions, the timing models' port arcs against the budgets, and the SDC files |
 | `make picture` | Draws the final layout by unit and its routing from the GDS into `runs/` |
 
 `FLOW_VARIANT` selects the flow variant (default `base`) for the flow, the
