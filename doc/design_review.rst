@@ -5,12 +5,11 @@ Design review
 The plan was checked against the requirements before design work by working
 concrete cases through it, and checked again once the specification had been
 written. Rows R1 to R14 come from the first check and S1 to S5 from the second.
-Rows C1 to C10 are the changes to the plan made during closure, each found in
+Rows C1 to C11 are the changes to the plan made during closure, each found in
 the run named in its failing case. C8 to C10 are the changes made for run 008,
-and run 008 covers them. Run 008 is not signed off: the clock insertion at SS
-is 1.8 ps over its limit. Each row gives a case that failed, its severity, the
-fix or the reason for none, and the testbench run, check or flow run that
-covers it.
+and C11 the change made for run 009, the release build, which covers them all.
+Each row gives a case that failed, its severity, the fix or the reason for
+none, and the testbench run, check or flow run that covers it.
 
 .. list-table::
    :header-rows: 1

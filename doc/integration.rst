@@ -11,9 +11,8 @@ connect, time and verify the macro in the decoder top.
 
 Every figure from a run is in one of three tables, the view table under
 Hand-off views, the clock table under Clock and the table under Figures at the
-end, and each names its run. The views and figures come from run 008. Run 008
-is not signed off: the clock insertion at SS is 1.8 ps over its limit (see
-Figures).
+end, and each names its run. The views and figures come from run 009, the
+release 1.0 build, which is signed off.
 
 
 Hand-off views
@@ -25,27 +24,27 @@ is written again only when its own input changes. The step ends with a list of
 the views and their sizes.
 
 =======================  =========================================================  ===========
-View                     How it is made                                             Run 008
+View                     How it is made                                             Run 009
                                                                                     (bytes)
 =======================  =========================================================  ===========
-``aloe_lic.gds``         The flow's final GDS, copied.                              108,840,098
+``aloe_lic.gds``         The flow's final GDS, copied.                              108,467,302
 ``aloe_lic.lef``         OpenROAD's abstract. The 655 signal pins are on M4 (left   105,846
                          and right edges) and M5 (top and bottom edges), and VDD
                          and VSS are the M9 straps. Every layer that the block
                          uses is obstructed over the whole outline.
-``aloe_lic.v``           The final netlist with scan flops and stitched chains.     10,820,211
+``aloe_lic.v``           The final netlist with scan flops and stitched chains.     10,768,599
                          Taps, fill and decap cells are left out.
-``aloe_lic.spef``        Extracted by OpenRCX with the platform's rule set, as      125,769,076
+``aloe_lic.spef``        Extracted by OpenRCX with the platform's rule set, as      125,237,392
                          in the flow's final report.
-``aloe_lic_ss.lib``      Timing models written by ``write_timing_model`` at         473,589
-``aloe_lic_tt.lib``      SS (0.63 V, 100 C), TT and FF. Each corner has a           473,321
-``aloe_lic_ff.lib``      session of its own with only its own libraries, the        473,297
+``aloe_lic_ss.lib``      Timing models written by ``write_timing_model`` at         474,128
+``aloe_lic_tt.lib``      SS (0.63 V, 100 C), TT and FF. Each corner has a           473,778
+``aloe_lic_ff.lib``      session of its own with only its own libraries, the        473,614
                          extracted parasitics and the propagated clock, so the
                          fast view keeps its own clock-to-output. The constraints
                          are read without a driving cell on any input.
-``aloe_lic_func.sdc``    The functional constraints as the timer reads them,        302,763
+``aloe_lic_func.sdc``    The functional constraints as the timer reads them,        340,637
                          written by ``write_sdc``.
-``aloe_lic_shift.sdc``   The scan shift constraints (5.0 ns, ``scan_en`` held       292,968
+``aloe_lic_shift.sdc``   The scan shift constraints (5.0 ns, ``scan_en`` held       285,132
                          high), written the same way.
 =======================  =========================================================  ===========
 
@@ -94,13 +93,13 @@ in their arcs, and they give its shortest and longest branch as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``core_clk``.
 
 =======  ==============  ==============  =============================
-Run 008  Mean arrival    Spread of the   Clock tree path in the timing
+Run 009  Mean arrival    Spread of the   Clock tree path in the timing
          at the port     port registers  model, min and max (rise)
          registers
 =======  ==============  ==============  =============================
-SS       298.5 ps        30.9 ps         241.1 ps, 315.6 ps
-TT       237.2 ps        25.2 ps         194.6 ps, 256.4 ps
-FF       206.2 ps        24.9 ps         170.5 ps, 228.8 ps
+SS       289.3 ps        25.3 ps         239.3 ps, 297.0 ps
+TT       230.1 ps        23.1 ps         190.1 ps, 244.2 ps
+FF       200.1 ps        22.1 ps         165.5 ps, 218.2 ps
 =======  ==============  ==============  =============================
 
 The mean arrival and the spread come from sign-off's clock check over the
@@ -178,9 +177,12 @@ Supply
 
 The block's VDD and VSS pins are its M9 straps. Each rail has seven straps,
 1.6 um wide at a pitch of 21.6 um, each VSS strap 3.2 um left of a VDD strap,
-and they run the height of the core. Connect your grid to them on M9. Inside the
-block M8 and M9 carry only the grid, and signals use M2 to M7. Route none of
-your signals across the block.
+and they run the height of the core. Connect your grid to them on M9. The LEF
+abstract obstructs M9 over the whole outline apart from the straps, and the
+straps stop 2.15 um above the bottom edge and 4.31 um below the top edge, so
+your M9 straps over the block must lie exactly on the block's straps, or join
+them from above. Inside the block M8 and M9 carry only the grid, and signals
+use M2 to M7. Route none of your signals across the block.
 
 The block's static IR drop was analysed with ideal supplies at its seven M9
 straps per rail, 2.0 mW for each window SRAM, 1.5 mW for each template SRAM, and
@@ -238,56 +240,50 @@ What the top must do
 Figures
 =======
 
-The figures of run 008 follow, from ``signoff run`` on its final database, the
-project's own checks on the same database, and ``make views``. Run 008 is not
-signed off: the clock insertion at SS is 1.8 ps over its limit. The first two
-rows give that open item, and the insertion delay and skew at every corner are
-under Clock in the Aloe-LIC specification. A figure marked as an estimate rests
-on the SRAMs' typical-only views or on the assumed SRAM power.
+The figures of run 009 follow, from ``signoff run`` on its final database, the
+project's own checks on the same database, and ``make views``. The insertion
+delay and skew at every corner are under Clock in the Aloe-LIC specification.
+A figure marked as an estimate rests on the SRAMs' typical-only views or on the
+assumed SRAM power.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 36 18 12
 
    * - Figure
-     - Run 008
+     - Run 009
      - Source
      - Estimate
-   * - Latest clock arrival at SS, SRAM clock pins (limit 350 ps)
-     - 351.8 ps, 1.8 ps over the limit (open)
+   * - Latest clock arrival at SS, any clock pin (limit 350 ps)
+     - 332.3 ps, at an SRAM clock pin
      - Clock-tree check
      - Yes
-   * - Latest clock arrival at SS, registers (limit 350 ps)
-     - 350.6 ps, 0.6 ps over the limit (open)
-     - Clock-tree check
-     - No
    * - Worst setup slack at SS, ``func``
-     - +7.2 ps, from ``win_data[75]`` through its hold buffer to a window
-       write-queue entry register
+     - +32.6 ps, from ``u_apply.scale[9]`` to a multiplier slice of lane 3
      - Sign-off timing
      - No
    * - Pins over the 320 ps slew limit
-     - None at any corner. The worst slew is 264.4 ps at SS.
+     - None at any corner. The worst slew is 245.9 ps at SS.
      - Sign-off electrical
      - No
    * - Worst hold slack at FF, both modes
-     - +15.0 ps, at a data input of ``u_win_ram_b2``
+     - +5.8 ps, from ``pred_in_data[59]`` into the apply buffer
      - Sign-off timing
-     - Yes
+     - No
    * - Worst setup slack of an output at SS
-     - +226.4 ps, ``mv_valid``
+     - +240.2 ps, ``mv_data[29]``
      - Sign-off timing
      - No
    * - Worst hold slack of an output at FF
-     - +34.8 ps, ``scan_out[13]``
+     - +40.3 ps, ``scan_out[13]``
      - Sign-off timing
      - No
    * - Reference register of the port delays in ``aloe_lic_func.sdc``
-     - ``u_mv_fifo.g_entry[6].stored[0]``
+     - ``u_search.g_bank[1].u_cache.g_half[1].g_word[1].stored[29]``
      - ``make views``
      - No
    * - Largest input pin capacitance
-     - 11.5 fF on ``mv_ready``, 9.6 fF on a ``pred_in_data`` bit
+     - 17.0 fF on ``pred_in_data[38]``
      - SS timing model
      - No
    * - Scan chains 0 to 7
@@ -311,11 +307,12 @@ on the SRAMs' typical-only views or on the assumed SRAM power.
      - Derived from the two rows above
      - Yes
    * - Power in the bench workload
-     - 69.74 mW
+     - 69.73 mW
      - Sign-off power
      - Yes
    * - DRC
-     - Clean on 66 of the die's 330 windows, with 26,481 markers in 17 rules
+     - Clean on 66 of the die's 330 windows, and on 66 more each with seeds
+       11 and 12, with 26,471, 25,382 and 26,445 markers in 16 to 18 rules
        that stock blocks also break counted apart
      - Sign-off DRC
      - No

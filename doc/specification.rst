@@ -451,7 +451,7 @@ Cell and macro area left before the die steps   107 um^2
 Area left before the core height steps          29 um^2
 ==============================================  =====================================
 
-Run 008 kept this die and core. Its netlist has 82,007 cells besides the eight
+Runs 008 and 009 kept this die and core. The netlist has 82,007 cells besides the eight
 SRAMs, and its utilization is 52.18% at the start and 54.45% after placement.
 
 The die stays 142.56 x 213.84 um for 14,140 to 15,060 um^2 of cells and
@@ -645,11 +645,11 @@ Delay buffers added to balance the branches     17
 ==============================================  ==============================
 
 =======  ========  ========  ========  ========  ==============  =============
-Run 008  Earliest  Latest    Mean      Skew      Under 350 ps    Under 80 ps
+Run 009  Earliest  Latest    Mean      Skew      Under 350 ps    Under 80 ps
 =======  ========  ========  ========  ========  ==============  =============
-SS       288.1     351.8     321.3     63.7      -1.8            16.3
-TT       227.9     282.4     254.9     54.5      67.6            25.5
-FF       196.9     249.4     221.4     52.6      100.6           27.4
+SS       282.7     332.3     311.5     49.5      17.7            30.5
+TT       221.2     269.6     247.4     48.4      80.4            31.6
+FF       189.9     238.3     215.0     48.4      111.7           31.6
 =======  ========  ========  ========  ========  ==============  =============
 
 The arrivals are in ps over all 9,688 register and 10 SRAM clock pins, with
@@ -658,10 +658,9 @@ the late rising arrival with the 5% late derate and the port table's BUFx2
 driver on ``core_clk``, so the figures read slightly high. The last two columns
 are the margins to the limits.
 
-Run 008 misses the insertion limit at SS by 1.8 ps, at an SRAM clock pin. The
-SRAM clock pins arrive at 317.3 to 351.8 ps and the registers at 288.1 to
-350.6 ps, so the latest register is also 0.6 ps over. Run 007's tree met both
-limits at every corner, with its latest sink at 347.4 ps at SS. With the
+At SS the registers arrive at 282.7 to 332.0 ps and the SRAM clock pins at
+302.0 to 332.3 ps. Run 008, whose register branch kept all three delay
+buffers, read 288.1 to 351.8 ps at SS and missed the limit by 1.8 ps. With the
 platform's average clock wire and placement parasitics, the same check read
 355.1 to 441.1 ps at SS on the tree database of run 007, about 94 ps above that
 run's routed figure at the latest sink.
@@ -743,8 +742,10 @@ sign-off found 123 pins over the slew limit on seven nets, setup 1.9 ps short at
 SS and only 1.1 ps of hold slack at FF. Each repair of slew and capacitance
 therefore works to 30% and 20% inside the Liberty limits, and each timing repair
 keeps 10 ps of setup and 20 ps of hold margin. With these margins the sign-off
-of run 008 found no pin over a limit at any corner, setup met by 7.2 ps at SS
-and hold by 15.0 ps at FF.
+of run 009 found no pin over a limit at any corner, setup met by 32.6 ps at SS
+and hold by 5.8 ps at FF. That hold path starts at the port ``pred_in_data[59]``,
+whose minimum input delay is the budget's 0 ps, so the margin of the flow's
+repair does not carry over to it.
 
 The SRAMs need 50 ps of hold in their typical-only view, 55 ps with the derate
 and 63 ps with the hold uncertainty, while a flop gives about 41 ps at FF. Each
@@ -857,21 +858,20 @@ recorded in the run table.
 Two changes were made after the freeze, both for run 008 and both from run
 007's sign-off reports. The fetch phase is copied once per bank, and the
 broadcast copies of scale, offset and current samples are kept through
-synthesis (see Search). Run 008 builds the RTL of commit 4c2bfb7, which holds
-both. Their failing cases are in the Aloe-LIC design review.
+synthesis (see Search). Runs 008 and 009 build the RTL of commit 4c2bfb7, which
+holds both. Their failing cases are in the Aloe-LIC design review.
 
 
 Measured figures
 ================
 
-The figures below come from run 008, the RTL of commit 4c2bfb7 built to GDS and
-run through sign-off. Run 008 is not signed off: the clock insertion at SS is
-1.8 ps over its limit (see Clock). The clock tree's other figures are under
+The figures below come from run 009, the RTL of commit 4c2bfb7 built to GDS from
+a fresh checkout and signed off for release 1.0. The clock tree's figures are under
 Clock, the outline's under Floorplan, and the supply and port figures in the
 Aloe-LIC integration notes.
 
 ===============================================  ==========================  ==========================
-Figure                                           Source                      Run 008
+Figure                                           Source                      Run 009
 ===============================================  ==========================  ==========================
 ``cycles_per_block``, 16x16 with chroma          Testbench, workload         229
 ``dependent_cycles_per_block``                   Testbench, dependent        388
@@ -883,22 +883,22 @@ Broadcast and fetch-phase flops in the netlist   Flow                        30 
                                                                              ``current_row``, 6
                                                                              ``bank_phase``
 Registers                                        Sign-off size               9,688
-Placed cells                                     Sign-off                    90,595
-Standard-cell area after routing                 Sign-off                    12,224 um^2
-Worst setup slack at SS, ``func``                Sign-off timing             +7.2 ps, from ``win_data[75]``
-                                                                             to a window write-queue
-                                                                             register
-Worst setup slack at SS, ``shift``               Sign-off timing             +809.6 ps
-Worst hold slack at FF, both modes               Sign-off timing             +15.0 ps, at an SRAM input
-                                                                             (estimate)
+Placed cells, taps, fill and decap aside         Own check                   89,949
+Standard-cell area after routing                 Sign-off                    12,162 um^2
+Worst setup slack at SS, ``func``                Sign-off timing             +32.6 ps, from
+                                                                             ``u_apply.scale[9]`` to a
+                                                                             multiplier slice
+Worst setup slack at SS, ``shift``               Sign-off timing             +820.0 ps
+Worst hold slack at FF, both modes               Sign-off timing             +5.8 ps, from
+                                                                             ``pred_in_data[59]``
 Pins over the 320 ps slew limit                  Sign-off electrical         None at any corner, worst
-                                                                             264.4 ps at SS
-Hold buffers inserted by the flow                Flow                        95 at the tree, 459 at
+                                                                             245.9 ps at SS
+Hold buffers inserted by the flow                Flow                        302 at the tree, 320 at
                                                                              global route
-SLVT share of cells                              Own check                   5.86% (5,313 of 90,595)
+SLVT share of cells                              Own check                   5.90% (5,311 of 89,949)
 Scan chains                                      Own check                   16 of 605 or 606 flops,
                                                                              9,688 in all
-Signal wire                                      Sign-off routing            447,785 um on M2 to M7
+Signal wire                                      Sign-off routing            447,321 um on M2 to M7
 ===============================================  ==========================  ==========================
 
 In the netlist ``window_phase`` is merged into one of the ``bank_phase`` copies.

@@ -16,6 +16,7 @@ Run    Commit    Stage reached     WNS         TNS        Hold      Overflow    
 006    f28869d   detailed route    +0.04       0          +10.0     0           4 left     16,629  ``006-frozen-rtl.rst``
 007    74cb862   sign-off          -1.9        -3.1       +1.1      0           clean      16,524  ``007-first-signoff.rst``
 008    3992fb9   sign-off          +7.2        0          +15.0     0           clean      17,111  ``008-closure.rst``
+009    c4502a1   release           +32.6       0          +5.8      0           clean      17,049  ``009-release.rst``
 =====  ========  ================  ==========  =========  ========  ==========  =========  ======  ======================================
 
 Run 002 includes the extra 60 ps of pre-tree setup uncertainty. Runs 003 to 005 give
@@ -28,3 +29,5 @@ with the flow of 74cb862 and gives sign-off figures with extracted parasitics.
 Run 008 builds the RTL of 4c2bfb7 with the flow of 3992fb9 and gives sign-off
 figures. Its area is the final report's design area, on which run 007 read
 16,636 um2.
+Run 009 builds the same RTL with the flow of ff134fa (register-trunk rebalance)
+from a fresh clone of c4502a1, and is signed off for release 1.0.

@@ -9,32 +9,39 @@ motion-compensated prediction. It is built as one flat ASAP7 hard macro,
 
 ![Final layout, coloured by unit](runs/aloe_lic_units.png)
 
-The picture shows run 008's final database: window banks at the upper left
+The picture shows run 009's final database: window banks at the upper left
 (dark), template RAMs at the right edge, search lanes (blue), fit (orange),
 apply (green) and the window loader (red). `runs/aloe_lic_routed.png` shows
 its routing, drawn from the GDS.
 
-**Status: SIGNOFF OPEN, not signed off.** Run 008 builds the RTL of commit
-4c2bfb7 with the flow of commit 3992fb9 to a routed GDS (record
-`runs/008-closure.rst`). It closes both of run 007's misses: setup at SS is
-now +7.2 ps, and no pin is over any electrical limit. The one miss is the
-project's own clock-tree check, which reads 351.8 ps of insertion at SS
-against 350 ps. Sign-off's `faults` check then can't show that check failing
-on its planted fault, and that item is the one row in `signoff/pending`:
+**Status: release 1.0, signed off (SIGNOFF PASS).** Run 009 is the release
+build (record `runs/009-release.rst`). It was made from a fresh clone of commit
+c4502a1 with an empty `build/`, by `make signoff`, from synthesis to GDS. That
+first call stopped at its sign-off step, because `signoff` refuses `--release`
+and `--record` in one run. The make target was then changed to run them apart
+(commit 35e372f, which changes no flow input), the clone was fast-forwarded
+to it, and `make signoff RECORD=1 RELEASE=1 JOBS=10` ran again, keeping every
+flow stage by its content stamp. Its record run gave
 
-    SIGNOFF OPEN aloe_lic (not signed off): 29 passed; open: faults; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS aloe_lic: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
 
-That line comes from `signoff run signoff/aloe_lic.toml -j 10` on run 008's
-final database, and `runs/008-signoff.txt` holds its main lines. The run
-before it (`--record`, empty pending list, which wrote `runs/signoff.csv`)
-passed every check but `faults`. The sign-off figures below come from these
-runs, and the own checks and the views ran on the same database. The flow ran
-in this checkout from synthesis on committed files, with one exception: the
-detailed route ran again alone at fourteen threads after the machine's memory
-limit ended its first attempt (see the run record). The single `make signoff`
-command has not been run as one chain from a fresh clone; that takes about
-four hours of flow. Figures are those of commit 08998f2's configuration and
-the run 008 database.
+and its release run (`--release`, own folder) gave
+
+    SIGNOFF PASS aloe_lic: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The project's own checks (four-state, scan shift through 16 chains, Vt mix,
+utilization and outline, clock insertion and skew, closure report) and their
+six faults passed in the same call, on the same database, and the views were
+written. `signoff/pending` is empty. The call still ended with status 2,
+because the views reader, its last step, could not decide one hold budget at
+FF without the mean clock arrival at the port registers. Given that mean in
+the models' frame, derived in the run record from sign-off's clock check, the
+reader passes (`runs/009-views-read.txt`). In this checkout `signoff lock`
+reads LOCK PASS; the clone had no locked copy beside it to compare.
+Every figure below comes from that call on run 009's database, unless the row
+says otherwise, and the RTL is that of commit 4c2bfb7. Against run 008, the
+only design change is in the clock tree step, which now takes a delay buffer
+off the register trunk when that branch ends late (design review row C11).
 
 The design is flat, so it has one level: sign-off times the whole block in one
 session per mode and corner, and no flat-timing script across levels is needed.
@@ -43,24 +50,24 @@ session per mode and corner, and no flat-timing script across levels is needed.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Block rate, 16x16 with chroma | at most 256 cycles | 229 cycles | sign-off `bench` and `goals`, run 008 |
-| Dependent neighbors | reported | 388 cycles | sign-off `bench`, run 008 |
-| Block rate at the neighbor deadline | at most 256 cycles | 229 cycles | sign-off `goals`, run 008 |
-| Setup, 1.0 GHz | slack of 0 or more | `func` SS +7.2 ps, TT +108.5 ps, FF +164.3 ps; `shift` met at every corner; TNS 0 | sign-off `slack`, run 008 |
-| Hold | slack of 0 or more | SS +41.5 ps, TT +26.1 ps, FF +15.0 ps in both modes | sign-off `slack`, run 008 |
-| Slew and capacitance | Liberty limits (320 ps) | met at every corner, no pin over | sign-off `electrical`, run 008 |
-| Clock insertion and skew | at most 350 ps and 80 ps | SS 288.1 to 351.8 ps, skew 63.7 ps (**insertion 1.8 ps over, open**); TT 227.9 to 282.4 ps, 54.5 ps; FF 196.9 to 249.4 ps, 52.6 ps | `make check-clock-tree`, run 008 |
-| Outline | 3:2, taller than wide, 52% start | die 142.56 x 213.84 um (30,485 um2), core 138.24 x 207.36 um, 52.18% from the netlist, placed 54.45% | sign-off `goals`, `make check-utilization`, run 008 |
-| Pin edges | by interface | commands and window on top, the rest on the right, clock and reset at the lower left, scan at the bottom | `scripts/check_floorplan.tcl` on the CI placement (`make ci`) |
-| Layers | signals M1 to M7, M8 and M9 power | met: signals on M2 to M7 (clock M4 to M7), 447,784 um | sign-off `routing`, run 008 |
-| Vt mix | SLVT at most 32% of cells | 5.86% (5,313 of 90,595 cells) | `make check-vt-mix`, run 008 |
-| Scan | 16 balanced chains, 200 MHz shift | 16 chains of 605 or 606 flops (9,688 in all); the pattern shifts through every chain of the final netlist | `make check-scan-shift`, run 008 |
-| Static IR drop | at most 3% per rail | VDD 14.8 mV (2.11%), VSS 19.5 mV (2.79%), static at the workload power, an estimate (typical-only SRAM power) | sign-off `ir`, run 008 |
-| Power | reported | 69.74 mW in the bench workload at TT, an estimate (typical-only SRAM power) | sign-off `power`, run 008 |
-| Size | about 50,000 cells, ceiling 100,000 | 82,007 synthesized cells, 75,433 without buffers and ties, at `LANE_SAMPLES` = 2 | sign-off `size`, run 008 |
-| Testbench, coverage, mutants | pass | pass | sign-off `bench`, `coverage`, `mutants`, run 008 |
-| Output stall identity | stalled outputs equal the unstalled run | both ports equal by digest (pred_out 32.5%, mv 32.3% of cycles stalled) | sign-off `bench` (`stalls` run), run 008 |
-| DRC and LVS | clean | both pass; the deck ran on 66 of 330 windows, and 26,481 markers in 17 rules that stock blocks also break are not judged | sign-off `drc`, `lvs`, run 008 |
+| Block rate, 16x16 with chroma | at most 256 cycles | 229 cycles | sign-off `bench` and `goals`, run 009 |
+| Dependent neighbors | reported | 388 cycles | sign-off `bench`, run 009 |
+| Block rate at the neighbor deadline | at most 256 cycles | 229 cycles | sign-off `goals`, run 009 |
+| Setup, 1.0 GHz | slack of 0 or more | `func` SS +32.6 ps, TT +136.7 ps, FF +183.5 ps; `shift` SS +820.0 ps; TNS 0 in both modes | sign-off `slack`, run 009 |
+| Hold | slack of 0 or more | SS +30.3 ps, TT +15.4 ps, FF +5.8 ps in both modes | sign-off `slack`, run 009 |
+| Slew and capacitance | Liberty limits (320 ps) | met at every corner, no pin over, worst slew 245.9 ps | sign-off `electrical`, run 009 |
+| Clock insertion and skew | at most 350 ps and 80 ps | SS 282.7 to 332.3 ps, skew 49.5 ps; TT 221.2 to 269.6 ps, 48.4 ps; FF 189.9 to 238.3 ps, 48.4 ps | `make check-clock-tree`, run 009 |
+| Outline | 3:2, taller than wide, 52% start | die 142.56 x 213.84 um (30,485 um2), core 138.24 x 207.36 um, 52.18% from the netlist, placed 54.45% | sign-off `goals`, `make check-utilization`, run 009 |
+| Pin edges | by interface | commands and window on top, the rest on the right, clock and reset at the lower left, scan at the bottom | `make check-views-read` on the LEF abstract, run 009; `scripts/check_floorplan.tcl` on the CI placement |
+| Layers | signals M1 to M7, M8 and M9 power | met: signals on M2 to M7 (clock M4 to M7), 447,321 um | sign-off `routing`, run 009 |
+| Vt mix | SLVT at most 32% of cells | 5.90% (5,311 of 89,949 cells) | `make check-vt-mix`, run 009 |
+| Scan | 16 balanced chains, 200 MHz shift | 16 chains of 605 or 606 flops (9,688 in all); the pattern shifts through every chain of the final netlist | `make check-scan-shift`, run 009 |
+| Static IR drop | at most 3% per rail | VDD 14.8 mV (2.11%), VSS 19.5 mV (2.79%), static at the workload power, an estimate (typical-only SRAM power) | sign-off `ir`, run 009 |
+| Power | reported | 69.73 mW in the bench workload at TT, an estimate (typical-only SRAM power) | sign-off `power`, run 009 |
+| Size | about 50,000 cells, ceiling 100,000 | 82,007 synthesized cells, 75,433 without buffers and ties, at `LANE_SAMPLES` = 2 | sign-off `size`, run 009 |
+| Testbench, coverage, mutants | pass | pass | sign-off `bench`, `coverage`, `mutants`, run 009 |
+| Output stall identity | stalled outputs equal the unstalled run | both ports equal by digest (pred_out 32.5%, mv 32.3% of cycles stalled), on the RTL and the final netlist | sign-off `bench` and `gatesim` (`stalls` run), run 009 |
+| DRC and LVS | clean | both pass. The deck ran on 66 of 330 windows in the main run and on 66 more windows each with seeds 11 and 12, all without a violation; 26,471, 25,382 and 26,445 markers in 16 to 18 rules that stock blocks also break are not judged | sign-off `drc` (main run and `--only drc --seed 11`, `--seed 12`), `lvs`, run 009 |
 
 ## What is closed and what is open
 
@@ -70,32 +77,26 @@ the self-checking testbench with fourteen runs (all pass, with coverage and
 mutants in CI), the constraints for the `func` and `shift` modes, the flow
 from synthesis to GDS with scan chains, macros, pins, power grid, clock tree
 and repair hooks, the content-keyed stage runner, the project's own checks
-with a fault for each, the hand-off closure report (`doc/closure_report.rst`)
-and the hand-off views (`make views`, run 008). Run 007's two misses are
-closed: the fetch-phase select now has one register per window bank, the
-broadcast row copies are kept through synthesis, and the flow repairs after
-the clock-gate split and with margins over the estimate-to-extraction gap.
+with a fault for each, the hand-off closure report (`doc/closure_report.rst`,
+generated on run 009), the hand-off views (`make views`) and their reader
+(`make check-views-read`), and sign-off and release 1.0 on run 009.
 
 Open:
-- Clock insertion at SS is 351.8 ps against the specification's 350 ps, on an
-  SRAM clock pin, with registers up to 350.6 ps (`make check-clock-tree`, run
-  008; skew 63.7 ps is within 80, and TT and FF pass). Run 007 had 347.4 ps.
-  The gated branches, which the register branch's delay buffers balance, were
-  not shortened. Because the check fails on the clean database, sign-off's
-  `faults` check can't show it failing on its planted fault, and that item is
-  the one row in `signoff/pending`.
-- Release 1.0: `signoff run --release` has not been run, and the README's
-  figures have not been rebuilt from a fresh clone with `make signoff`.
 - The ECO stage (`make eco`) times the routed database on sign-off's own SPEF
-  and repairs it, and its router step routes only the changed nets with every
-  other net's wiring held as obstructions. That step routed 40 nets of run 007
-  clean, with no overlap, in 15 minutes, but on run 007's ECO (74 nets, 36 new
-  cells) it first crashed on the new cells' pins and then ran out of memory
-  beside the flow's own router. No ECO database exists, and run 008 needs none.
-- The clock tree meets insertion and skew, but its register branch still
-  carries three delay buffers and two root buffers in series to balance the
-  gated branches, and the planned M6 and M7 trunk with a non-default rule is
-  not built (the specification's clocking section gives the reason).
+  and repairs it, but its route step is not bounded yet. Its router step holds
+  every other net's wiring as obstructions and routes the changed nets. It
+  routed 40 nets of run 007 clean in 15 minutes, but on run 007's full ECO (74
+  nets, 36 new cells) the 1,180,379 obstructions took the first pass past
+  12 GB at 20% of the die, where a memory cap stopped it. A plain
+  `detailed_route` on the same database went through its first pass at the
+  pace of a full route (10% in 4 minutes at six threads, 8.3 GB), which is the
+  same cost as routing again. Release 1.0 needs no ECO.
+- The planned M6 and M7 trunk with a non-default rule is not built (the
+  specification's clocking section gives the reason). The register branch
+  keeps two delay buffers and two root buffers in series.
+- Hold at FF is +5.8 ps, on a path from the port `pred_in_data[59]`, where the
+  flow's 20 ps hold margin does not reach because the port's minimum input
+  delay is the budget's 0 ps.
 - The size is 82,015 synthesized cells against the planned 50,000. The search
   unit and the fit are larger than estimated (run 001). `LANE_SAMPLES` stays
   at 2.
@@ -105,13 +106,26 @@ Open:
   this on synthetic data. It follows the specified order of fit and search.
 - The sign-off RTL check leaves three compare points of the divider's remainder
   to 20,000 random cycles instead of a proof.
-- The DRC deck runs on 66 of the die's 330 windows, as sign-off draws them.
-  Runs of the `drc` check with seeds 11 and 12 (`--only drc --seed N`, own
-  `--out`) were started on run 008 and had checked 58 and 55 of their 66
-  windows when this commit was made; their results are not recorded.
+- The DRC deck runs on 66 of the die's 330 windows per run, as sign-off draws
+  them. Three draws were run (the main run, seeds 11 and 12); the windows they
+  share were not counted, so at most 198 windows have been checked.
 - The `mv` side of the output stall is exercised only by the `mv_backpressure`
   and `long_stall` runs, which compare with the model; a random third of stall
   cycles never fills the `mv` FIFO to its threshold in the `stalls` run.
+- `make signoff` ends with status 2 on run 009, because `make
+  check-views-read` is given no mean clock arrival and bounds it by the
+  models' clock-tree paths, where the hold budget of `pred_in_data[40]` at FF
+  reads -3.2 to +49.5 ps. The views carry no mean arrival of their own. With
+  the mean derived from sign-off's clock check (203.4 ps at FF), the reader
+  passes and that hold is met by 34.7 ps; the derivation is in the run record
+  and was done by hand.
+- The clock-tree check reads whichever of sign-off's SPEF files it finds
+  first, not the corner's own. The three are byte-identical on run 009, since
+  one set of RC rules serves every corner.
+- The views reader found that the Liberty models' `area` attribute lacks its
+  closing semicolon (as OpenSTA writes it), and that the M9 obstruction of
+  the LEF abstract also covers the strap ends, so the top's M9 straps must land
+  on the block's straps (see the integration notes).
 
 ## Using the repository
 
