@@ -60,6 +60,7 @@ signoff: $(if $(filter 1,$(ECO)),eco-stage,final)
 	$(MAKE) --no-print-directory check-faults $(SIGNOFF_ON) || status=1; \
 	$(MAKE) --no-print-directory views $(SIGNOFF_ON) || status=1; \
 	$(MAKE) --no-print-directory check-views-read || status=1; \
+	$(MAKE) --no-print-directory check-views-faults || status=1; \
 	if [ "$(RELEASE)" = 1 ]; then \
 		wait $$release || status=1; \
 		grep -E '^(SIGNOFF|  )' build/signoff/release.log | tail -40; \

@@ -42,6 +42,9 @@ View                     How it is made                                         
                          extracted parasitics and the propagated clock, so the
                          fast view keeps its own clock-to-output. The constraints
                          are read without a driving cell on any input.
+``aloe_lic_clock.csv``   The clock arrival at the registers from the ``core_clk``   988
+                         pin, per corner, measured in each timing model's
+                         session (see Clock).
 ``aloe_lic_func.sdc``    The functional constraints as the timer reads them,        340,637
                          written by ``write_sdc``.
 ``aloe_lic_shift.sdc``   The scan shift constraints (5.0 ns, ``scan_en`` held       285,132
@@ -83,31 +86,44 @@ Clock
 lower-left corner where the media subsystem's clock spine ends. Route the spine
 to that corner.
 
-The port budgets count from the mean clock arrival at the block's port
-registers, so for the budgets to mean what they say at the top, your clock must
-reach your own launching and capturing registers at that same time. Balance the
-decoder's other units to the mean arrival in the table, for each corner, not to
-the 350 ps limit. The spread column gives the farthest any port register lies
-from that mean. The timing models already hold the block's internal clock path
-in their arcs, and they give its shortest and longest branch as
-``min_clock_tree_path`` and ``max_clock_tree_path`` on ``core_clk``.
+The port budgets count from the mean clock arrival at the block's registers,
+so for the budgets to mean what they say at the top, your clock must reach your
+own launching and capturing registers at that same time. Balance the decoder's
+other units to the arrival at the ``core_clk`` pin plus the mean in the table
+below, for each corner, not to the 350 ps limit. Every register counts, because
+the global stall puts each of them on a port path.
 
-=======  ==============  ==============  =============================
-Run 009  Mean arrival    Spread of the   Clock tree path in the timing
-         at the port     port registers  model, min and max (rise)
-         registers
-=======  ==============  ==============  =============================
-SS       289.3 ps        25.3 ps         239.3 ps, 297.0 ps
-TT       230.1 ps        23.1 ps         190.1 ps, 244.2 ps
-FF       200.1 ps        22.1 ps         165.5 ps, 218.2 ps
-=======  ==============  ==============  =============================
+The table is the clock arrival view, ``aloe_lic_clock.csv``, which ``make
+views`` measures in the session of each corner's timing model. It has the same
+constraints and SPEF as that model and no driving cell, so its figures start at
+the ``core_clk`` pin, as the models' arcs do. A driver at the top adds its own
+delay ahead of the pin. The reference is the register that the SDC view names
+in every port delay, and it lies within a few picoseconds of the mean. The
+timing models give the shortest and longest branch of the tree, SRAM clock pins
+included, as ``min_clock_tree_path`` and ``max_clock_tree_path`` on
+``core_clk``.
 
-The mean arrival and the spread come from sign-off's clock check over the
-registers on port paths, with the ``BUFx2_ASAP7_75t_L`` of the port table
-driving ``core_clk``. The timing models' paths are taken without a driver, so
-they start at the pin and read lower. The insertion delay and skew over every
-register and SRAM clock pin are given under Clock in the Aloe-LIC
-specification.
+.. clock arrival table start
+
+======  =========  =============  ===========  ==============
+Corner  Mean (ps)  Earliest (ps)  Latest (ps)  Reference (ps)
+======  =========  =============  ===========  ==============
+SS      270.6      244.8          289.2        270.5
+TT      217.9      194.3          235.2        218.1
+FF      191.6      168.9          209.7        191.6
+======  =========  =============  ===========  ==============
+
+The table is generated from ``aloe_lic_clock.csv`` of run 010, the release 1.0.1
+build, over 9688 registers. The reference is
+``u_search.g_bank[1].u_cache.g_half[1].g_word[1].stored[29]$_DFFE_PN_/CLK``, the
+register that the SDC view names in every port delay.
+
+.. clock arrival table end
+
+Sign-off's clock check reads the same tree with the ``BUFx2_ASAP7_75t_L`` of the
+port table driving ``core_clk``, so its mean is later by that driver's delay.
+The insertion delay and skew over every register and SRAM clock pin are given
+under Clock in the Aloe-LIC specification.
 
 
 Port budgets
@@ -226,7 +242,7 @@ What the top must do
   never waiting for ``pred_in_ready``.
 - Drive every input with at least a ``BUFx2_ASAP7_75t_L`` and load every output
   with at most 8 fF, or have the block retimed.
-- Balance your clock to the mean arrival at the block's port registers.
+- Balance your clock to the mean arrival of the clock arrival view.
 - Keep ``core_clk`` running during reset, and hold ``rst_n`` low for at least
   two cycles.
 - Hold ``scan_en`` low in the functional mode, and reset the block after a

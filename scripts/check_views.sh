@@ -17,6 +17,7 @@ mark() {
         *.v) echo "^module aloe_lic " ;;
         *.spef) echo "^\*D_NET " ;;
         *.sdc) echo "^create_clock -name core_clk " ;;
+        *.csv) echo "^# aloe_lic clock arrival" ;;
     esac
 }
 

@@ -34,14 +34,18 @@ foreach net [$block getNets] {
 }
 
 # Find parasitics no older than the database
-# Sign-off reads the final database, so its SPEF serves that database alone. A SPEF extracted here earlier comes next.
+# Sign-off reads the final database and extracts each corner on its own, so the final database takes this
+# corner's file by name, and a missing or older one stops the check. A SPEF extracted here earlier comes next.
 set spef_file [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 set final_file [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "build/flow/results/asap7/aloe_lic/base"}]/6_final.odb
-if {$spef_file eq "" && [file normalize $odb_file] eq [file normalize $final_file] && [file isdirectory build/signoff/aloe_lic]} {
-    foreach candidate [split [exec find build/signoff/aloe_lic -name *.spef] \n] {
-        if {$candidate ne "" && [file mtime $candidate] >= [file mtime $odb_file]} {
-            set spef_file $candidate
-        }
+set signoff_dir [expr {[info exists ::env(CHECK_SIGNOFF_DIR)] ? $::env(CHECK_SIGNOFF_DIR) : "build/signoff/aloe_lic"}]
+if {$spef_file eq "" && [file normalize $odb_file] eq [file normalize $final_file] && [file isdirectory $signoff_dir]} {
+    set spef_file $signoff_dir/parasitics/$corner.spef
+    if {![file exists $spef_file]} {
+        error "sign-off's $corner parasitics $spef_file are missing"
+    }
+    if {[file mtime $spef_file] < [file mtime $odb_file]} {
+        error "sign-off's $corner parasitics $spef_file are older than $odb_file"
     }
 }
 set work [expr {[info exists ::env(CHECKS_BUILD)] ? $::env(CHECKS_BUILD) : "build/checks"}]

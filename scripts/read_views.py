@@ -10,6 +10,9 @@ import sys
 import tomllib
 import traceback
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import clock_arrival  # noqa: E402
+
 TOP = "aloe_lic"
 CORNERS = ["SS", "TT", "FF"]
 MODES = ["func", "shift"]
@@ -776,16 +779,19 @@ def read_corner(path, corner, output_load):
             "load": " and ".join(f"{load:g}" for load in sorted(loads)) or "no"}
 
 
-# Parse the mean-arrival option
-def mean_arrivals(text, source):
+# Read the mean clock arrival of each corner from the clock arrival view
+def mean_arrivals(views):
+    path = os.path.join(views, f"{TOP}_clock.csv")
+    try:
+        rows = clock_arrival.read_view(path)
+    except (OSError, clock_arrival.ArrivalError, ValueError) as error:
+        miss(problem(path, error))
+        return {}
     given = {}
-    if not text:
-        return given
-    for item in text.split(","):
-        found = re.fullmatch(r"\s*(SS|TT|FF)\s*=\s*([\d.]+)\s*", item, re.I)
-        if not found:
-            raise ViewError(f"mean arrival '{item}' from {source} is not CORNER=PS")
-        given[found.group(1).upper()] = (float(found.group(2)), source)
+    for corner, row in rows.items():
+        given[corner] = (float(row["mean_ps"]), os.path.basename(path))
+        say(f"  {corner}: mean {row['mean_ps']} ps over {row['registers']} registers, reference "
+            f"{row['reference_register']} at {row['reference_ps']} ps")
     return given
 
 
@@ -835,17 +841,17 @@ def check_corner(view, corner, path, netlist_bits, ports, period_ps, uncertainty
     tree = view["clock_tree"]
     if corner in given:
         low = high = given[corner][0]
-        say(f"  mean arrival {low:.1f} ps at the port registers, given by {given[corner][1]}")
+        say(f"  mean arrival {low:.1f} ps at the registers, from {given[corner][1]}")
         shortest, longest = tree.get("min_clock_tree_path"), tree.get("max_clock_tree_path")
         if shortest is not None and longest is not None and not shortest <= low <= longest:
-            miss(f"{corner}: the given mean arrival {low:.1f} ps lies outside this view's clock tree paths, "
+            miss(f"{corner}: the mean arrival {low:.1f} ps of the clock arrival view lies outside this view's clock tree paths, "
                  f"{shortest:.1f} to {longest:.1f} ps from the {CLOCK} pin")
     elif "min_clock_tree_path" in tree and "max_clock_tree_path" in tree:
         low, high = tree["min_clock_tree_path"], tree["max_clock_tree_path"]
-        say(f"  mean arrival not given, so it is bounded by this view's shortest and longest clock tree paths "
+        say(f"  no mean arrival in the clock arrival view, so it is bounded by this view's shortest and longest clock tree paths "
             f"(rise), {low:.1f} to {high:.1f} ps from the {CLOCK} pin, which take in the port registers")
     else:
-        miss(f"{name}: no mean arrival given and no min_clock_tree_path and max_clock_tree_path on {CLOCK}")
+        miss(f"{name}: no mean arrival in the clock arrival view and no min_clock_tree_path and max_clock_tree_path on {CLOCK}")
         return
     results = []
 
@@ -922,11 +928,11 @@ def check_corner(view, corner, path, netlist_bits, ports, period_ps, uncertainty
     # Give the verdict of this corner
     for what, result, worst, best in results:
         if result == "missed":
-            where = "at the given mean arrival" if low == high else "at every mean arrival in the range"
+            where = "at the mean arrival of the clock arrival view" if low == high else "at every mean arrival in the range"
             miss(f"{corner}: {what} misses its budget by {-best:.1f} ps {where}")
         elif result == "open":
             miss(f"{corner}: {what} meets its budget only for part of the mean-arrival range "
-                 f"(margin {worst:+.1f} to {best:+.1f} ps); give the mean arrival to decide it")
+                 f"(margin {worst:+.1f} to {best:+.1f} ps), which the clock arrival view must decide")
 
 
 # Check the fast view against the slow one
@@ -1093,13 +1099,10 @@ def main():
     parser = argparse.ArgumentParser(description="Read the hand-off views as the decoder top does.")
     parser.add_argument("views", help="folder with the views")
     parser.add_argument("limits", help="the sign-off limits file")
-    parser.add_argument("--mean-arrival", default=os.environ.get("VIEWS_MEAN_ARRIVAL", ""),
-                        help="mean clock arrival at the port registers from the core_clk pin, without a driver, "
-                             "as SS=PS,TT=PS,FF=PS (also VIEWS_MEAN_ARRIVAL)")
     arguments = parser.parse_args()
-    source = "--mean-arrival" if "--mean-arrival" in " ".join(sys.argv) else "VIEWS_MEAN_ARRIVAL"
-    given = mean_arrivals(arguments.mean_arrival, source)
     views = arguments.views
+    say(f"reading the clock arrival view of {views}")
+    given = mean_arrivals(views)
 
     # Read the limits
     say(f"reading {arguments.limits}")
@@ -1141,7 +1144,7 @@ def main():
         miss(problem(lef, error))
 
     # Read the timing models
-    say(f"port budgets count from the mean clock arrival at the port registers, and the arcs from the {CLOCK} pin. "
+    say(f"port budgets count from the mean clock arrival at the registers, and the arcs from the {CLOCK} pin. "
         "A budget is met when it holds at the worst mean arrival in the range used. The arcs carry no OCV derate, "
         "and the clock uncertainty of the limits is taken off here.")
     corner_views = {}
@@ -1181,7 +1184,7 @@ if __name__ == "__main__":
     except SystemExit as stop:
         if not stop.code:
             raise
-        misses.append("the command line is not VIEWS_FOLDER LIMITS_FILE [--mean-arrival SS=PS,TT=PS,FF=PS]")
+        misses.append("the command line is not VIEWS_FOLDER LIMITS_FILE")
     except Exception as error:
         traceback.print_exc()
         misses.append(f"crash: {type(error).__name__}: {error}")

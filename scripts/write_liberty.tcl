@@ -43,6 +43,48 @@ set ::clock_tree_built $tree_built
 set ::views_without_drivers 1
 source $sdc_file
 
+# Measure the clock arrival in the model's own frame
+# The budgets of the SDC view count from the mean arrival at the registers, so the top needs it beside the arcs.
+# Every register counts, as in the SDC, because the global stall puts each of them on a port path.
+lassign [::clock_arrival::measure core_clk] clock_name register_times means
+if {[dict size $means] != 1 || [dict size $register_times] == 0} {
+    views_fail "no propagated clock arrival at the registers of core_clk"
+}
+set mean [lindex [dict values $means] 0]
+
+# Find the SDC view's reference register
+# Its budgets count from that register, which the SDC view's own session picked at the slow and fast corners.
+set reference_sdc [views_input VIEWS_REFERENCE_SDC]
+set references [lsort -unique [regexp -all -inline -- {-reference_pin \[get_pins \{[^\}]+\}\]} [views_read $reference_sdc]]]
+if {[llength $references] != 1} {
+    views_fail "[file tail $reference_sdc] names [llength $references] reference registers, not one"
+}
+regexp -- {\{([^\}]+)\}} [lindex $references 0] -> reference
+set reference_time ""
+set times {}
+dict for {pin corners} $register_times {
+    set time [lindex [dict values $corners] 0]
+    lappend times [list [get_full_name $pin] $time]
+    if {[get_full_name $pin] eq $reference} {
+        set reference_time $time
+    }
+}
+if {$reference_time eq ""} {
+    views_fail "the reference register $reference has no clock arrival"
+}
+
+# Write the arrival row of this corner
+set times [lsort -real -index 1 $times]
+set row [format "%s,core_clk,%d,%.1f,%.1f,%.1f,%s,%.1f,%s,%s" $corner [llength $times] [expr {$mean * 1e12}] \
+    [expr {[lindex $times 0 1] * 1e12}] [expr {[lindex $times end 1] * 1e12}] $reference [expr {$reference_time * 1e12}] \
+    [lindex $times 0 0] [lindex $times end 0]]
+puts "views: clock arrival $row"
+set arrival_file [file dirname $::env(VIEWS_OUT)]/parts/[file rootname [file tail $::env(VIEWS_OUT)]].clock
+file mkdir [file dirname $arrival_file]
+set channel [open $arrival_file w]
+puts $channel $row
+close $channel
+
 # Write the model
 set library aloe_lic_[string tolower $corner]
 write_timing_model -library_name $library -cell_name aloe_lic $part

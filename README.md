@@ -97,7 +97,7 @@ Open:
 - Hold at FF is +5.8 ps, on a path from the port `pred_in_data[59]`, where the
   flow's 20 ps hold margin does not reach because the port's minimum input
   delay is the budget's 0 ps.
-- The size is 82,015 synthesized cells against the planned 50,000. The search
+- The size is 82,007 synthesized cells (run 009) against the planned 50,000. The search
   unit and the fit are larger than estimated (run 001). `LANE_SAMPLES` stays
   at 2.
 - The fit runs once at the start vector. When the start vector is several
