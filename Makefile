@@ -81,3 +81,4 @@ picture:
 	$(PYTHON_EXE) scripts/layout_picture.py build/checks/boxes.txt runs/aloe_lic_units.png
 	$(PYTHON_EXE) scripts/gds_picture.py $(FLOW_RESULTS)/6_final.gds \
 		$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp runs/aloe_lic_routed.png
+include eco/eco.mk

@@ -2,8 +2,8 @@
 
 read_db $::env(ECO_RESULTS)/6_eco_routed.odb
 
-# Fill the rows again and connect the new cells
-filler_placement $::env(FILL_CELLS)
+# Fill the rows that the ECO left open and connect the new cells
+filler_placement -prefix eco_fill_ $::env(FILL_CELLS)
 source $::env(FLOW_SCRIPTS)/connect.tcl
 check_placement -verbose
 

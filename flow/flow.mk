@@ -41,13 +41,18 @@ route: cts
 final: route
 	$(STAGE) final -- $(ORFS)
 
-# Repair the last timing misses on the routed database, in a variant of its own, and finish it
-# The ECO times FLOW_VARIANT's final database on the SPEF that sign-off extracts from it, at SS and FF, and
-# writes ECO_VARIANT, whose final stage gives the new GDS.
+# Clamp the LIC offsets on the routed database, in a variant of its own, and finish it
+# The ECO times FLOW_VARIANT's final database on the SPEF that sign-off extracts from it, adds the clamp and
+# its repairs, routes the changed nets on a cropped copy and writes ECO_VARIANT, whose final stage gives the
+# new GDS. A route whose held wiring blocks a changed net gives that net back with its wires taken up and
+# runs again, at most three times.
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 ECO_EXTRACTION = $(abspath $(FLOW_DIR)/../build/signoff/$(FLOW_VARIANT)_extraction)
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/aloe_lic/$(ECO_VARIANT)
-ECO_MARGINS = ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=2
+ECO_REPORTS = $(FLOW_WORK)/reports/asap7/aloe_lic/$(ECO_VARIANT)
+ECO_MARGINS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=2 ECO_PORT_HOLD_MARGIN=20 ECO_SKEW_CELL='BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L'
+ECO_ROUTE = ECO_THREADS=$(ECO_THREADS) ECO_ROUTE_ITERATIONS=10 ECO_WINDOW_MARGIN=5
+ECO_THREADS ?= 8
 
 eco-extraction:
 	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(FLOW_VARIANT) --out $(ECO_EXTRACTION) -j $(JOBS)
@@ -55,22 +60,37 @@ eco-extraction:
 eco: eco-extraction
 	$(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) ECO_RESULTS=$(ECO_RESULTS) $(ECO_MARGINS) \
 		ECO_SPEF_SLOW=$(ECO_EXTRACTION)/parasitics/SS.spef ECO_SPEF_FAST=$(ECO_EXTRACTION)/parasitics/FF.spef \
-		RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco run
-	set -o pipefail; ECO_THREADS=8 openroad -python -no_init -exit $(FLOW_DIR)/eco_route.py $(ECO_RESULTS)/6_eco_repaired.odb \
-		$(ECO_RESULTS)/6_eco_nets.txt $(ECO_RESULTS)/6_eco_routed.odb 2>&1 | tee $(FLOW_WORK)/logs/asap7/aloe_lic/$(FLOW_VARIANT)/6_eco_route.log
+		RUN_SCRIPT=$(FLOW_DIR)/eco_clamp.tcl RUN_LOG_NAME_STEM=6_eco_clamp run
+	mkdir -p $(ECO_REPORTS) && cp $(ECO_RESULTS)/6_eco_nets.txt $(ECO_RESULTS)/6_eco_route_nets.txt
+	for attempt in 1 2 3; do \
+		$(ECO_ROUTE) openroad -python -no_init -exit $(FLOW_DIR)/eco_clamp_route.py crop $(ECO_RESULTS)/6_eco_placed.odb \
+			$(ECO_RESULTS)/6_eco_route_nets.txt $(ECO_RESULTS)/6_eco_cropped.def || exit 1; \
+		/usr/bin/time -v -o $(ECO_REPORTS)/6_eco_route_time_$$attempt.txt $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) $(ECO_ROUTE) \
+			NUM_CORES=$(ECO_THREADS) ECO_CROPPED_DEF=$(ECO_RESULTS)/6_eco_cropped.def \
+			ECO_CROPPED_ROUTED=$(ECO_RESULTS)/6_eco_cropped_routed.odb ECO_DRC_REPORT=$(ECO_REPORTS)/6_eco_route_drc.rpt \
+			RUN_SCRIPT=$(FLOW_DIR)/eco_clamp_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt run || exit 1; \
+		grep -E 'Elapsed|Maximum resident' $(ECO_REPORTS)/6_eco_route_time_$$attempt.txt; \
+		openroad -python -no_init -exit $(FLOW_DIR)/eco_clamp_route.py splice $(ECO_RESULTS)/6_eco_placed.odb \
+			$(ECO_RESULTS)/6_eco_route_nets.txt $(ECO_RESULTS)/6_eco_cropped_routed.odb $(ECO_REPORTS)/6_eco_route_drc.rpt \
+			$(ECO_RESULTS)/6_eco_routed.odb; \
+		status=$$?; [ $$status = 0 ] && break; [ $$status = 3 ] && [ $$attempt != 3 ] || exit 1; \
+	done
 	$(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) ECO_RESULTS=$(ECO_RESULTS) RUN_SCRIPT=$(FLOW_DIR)/eco_finish.tcl \
 		RUN_LOG_NAME_STEM=6_eco_finish run
 	cp $(FLOW_WORK)/results/asap7/aloe_lic/$(FLOW_VARIANT)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cd $(ECO_RESULTS) && for file in ../$(FLOW_VARIANT)/[1-5]_*; do ln -sfn $$file .; done
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	python3 $(FLOW_DIR)/eco_clamp_check.py $(FLOW_WORK)/results/asap7/aloe_lic/$(FLOW_VARIANT)/6_final.v \
+		$(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_eco_offset_nets.txt $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-# Run the ECO again only when the routed database, the script or the margins change
-ECO_KEY_FILES = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)/final.stamp $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.py \
-	$(FLOW_DIR)/eco_finish.tcl $(FLOW_DIR)/route_pre.tcl $(FLOW_DIR)/connect.tcl $(FLOW_DIR)/final_pre.tcl
+# Run the ECO again only when the routed database, the scripts or the margins change
+ECO_KEY_FILES = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)/final.stamp $(FLOW_DIR)/eco_clamp.tcl $(FLOW_DIR)/eco_clamp_route.py \
+	$(FLOW_DIR)/eco_clamp_route.tcl $(FLOW_DIR)/eco_finish.tcl $(FLOW_DIR)/eco_clamp_check.py $(FLOW_DIR)/route_pre.tcl \
+	$(FLOW_DIR)/connect.tcl $(FLOW_DIR)/final_pre.tcl
 ECO_STAMP = $(FLOW_WORK)/stamps/$(ECO_VARIANT)/eco.stamp
 
 eco-stage: final
-	@key=$$( { cat $(ECO_KEY_FILES); echo '$(ECO_MARGINS)'; } | sha256sum | cut -d' ' -f1 ); \
+	@key=$$( { cat $(ECO_KEY_FILES); echo "$(ECO_MARGINS) $(ECO_ROUTE)"; } | sha256sum | cut -d' ' -f1 ); \
 	if [ -s $(ECO_RESULTS)/6_final.odb ] && [ -s $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_STAMP) 2>/dev/null)" = "$$key" ]; then \
 		echo "eco: inputs unchanged, results kept"; \
 	else \
