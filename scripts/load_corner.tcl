@@ -34,12 +34,13 @@ foreach net [$block getNets] {
 }
 
 # Find parasitics no older than the database
-# Sign-off reads the final database and extracts each corner on its own, so the final database takes this
-# corner's file by name, and a missing or older one stops the check. A SPEF extracted here earlier comes next.
+# Sign-off reads the final database and extracts each corner on its own, so once its parasitics folder exists
+# the final database takes this corner's file by name, and a missing or older one stops the check. Without
+# that folder, as in sign-off's own copy of the project for its faults check, a SPEF extracted here comes next.
 set spef_file [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 set final_file [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "build/flow/results/asap7/aloe_lic/base"}]/6_final.odb
 set signoff_dir [expr {[info exists ::env(CHECK_SIGNOFF_DIR)] ? $::env(CHECK_SIGNOFF_DIR) : "build/signoff/aloe_lic"}]
-if {$spef_file eq "" && [file normalize $odb_file] eq [file normalize $final_file] && [file isdirectory $signoff_dir]} {
+if {$spef_file eq "" && [file normalize $odb_file] eq [file normalize $final_file] && [file isdirectory $signoff_dir/parasitics]} {
     set spef_file $signoff_dir/parasitics/$corner.spef
     if {![file exists $spef_file]} {
         error "sign-off's $corner parasitics $spef_file are missing"
