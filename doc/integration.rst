@@ -11,8 +11,9 @@ connect, time and verify the macro in the decoder top.
 
 Every figure from a run is in one of three tables, the view table under
 Hand-off views, the clock table under Clock and the table under Figures at the
-end, and each names its run. The views and figures come from run 009, the
-release 1.0 build, which is signed off.
+end, and each names its run. The views and figures come from run 010, the
+release 1.0.1 build, which is signed off. Its database is byte-identical to
+run 009's, the release 1.0 build.
 
 
 Hand-off views
@@ -24,7 +25,7 @@ is written again only when its own input changes. The step ends with a list of
 the views and their sizes.
 
 =======================  =========================================================  ===========
-View                     How it is made                                             Run 009
+View                     How it is made                                             Run 010
                                                                                     (bytes)
 =======================  =========================================================  ===========
 ``aloe_lic.gds``         The flow's final GDS, copied.                              108,467,302
@@ -34,7 +35,7 @@ View                     How it is made                                         
                          uses is obstructed over the whole outline.
 ``aloe_lic.v``           The final netlist with scan flops and stitched chains.     10,768,599
                          Taps, fill and decap cells are left out.
-``aloe_lic.spef``        Extracted by OpenRCX with the platform's rule set, as      125,237,392
+``aloe_lic.spef``        Extracted by OpenRCX with the platform's rule set, as      125,237,393
                          in the flow's final report.
 ``aloe_lic_ss.lib``      Timing models written by ``write_timing_model`` at         474,128
 ``aloe_lic_tt.lib``      SS (0.63 V, 100 C), TT and FF. Each corner has a           473,778
@@ -256,7 +257,7 @@ What the top must do
 Figures
 =======
 
-The figures of run 009 follow, from ``signoff run`` on its final database, the
+The figures of run 010 follow, from ``signoff run`` on its final database, the
 project's own checks on the same database, and ``make views``. The insertion
 delay and skew at every corner are under Clock in the Aloe-LIC specification.
 A figure marked as an estimate rests on the SRAMs' typical-only views or on the
@@ -267,7 +268,7 @@ assumed SRAM power.
    :widths: 34 36 18 12
 
    * - Figure
-     - Run 009
+     - Run 010
      - Source
      - Estimate
    * - Latest clock arrival at SS, any clock pin (limit 350 ps)

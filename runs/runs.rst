@@ -17,6 +17,7 @@ Run    Commit    Stage reached     WNS         TNS        Hold      Overflow    
 007    74cb862   sign-off          -1.9        -3.1       +1.1      0           clean      16,524  ``007-first-signoff.rst``
 008    3992fb9   sign-off          +7.2        0          +15.0     0           clean      17,111  ``008-closure.rst``
 009    c4502a1   release           +32.6       0          +5.8      0           clean      17,049  ``009-release.rst``
+010    c7127ed   release           +32.6       0          +5.8      0           clean      17,049  ``010-release.rst``
 =====  ========  ================  ==========  =========  ========  ==========  =========  ======  ======================================
 
 Run 002 includes the extra 60 ps of pre-tree setup uncertainty. Runs 003 to 005 give
@@ -31,3 +32,5 @@ figures. Its area is the final report's design area, on which run 007 read
 16,636 um2.
 Run 009 builds the same RTL with the flow of ff134fa (register-trunk rebalance)
 from a fresh clone of c4502a1, and is signed off for release 1.0.
+Run 010 builds the same RTL and flow from a fresh clone of c7127ed, which adds
+the clock arrival view, and gives a database byte-identical to run 009's.

@@ -9,39 +9,37 @@ motion-compensated prediction. It is built as one flat ASAP7 hard macro,
 
 ![Final layout, coloured by unit](runs/aloe_lic_units.png)
 
-The picture shows run 009's final database: window banks at the upper left
-(dark), template RAMs at the right edge, search lanes (blue), fit (orange),
-apply (green) and the window loader (red). `runs/aloe_lic_routed.png` shows
-its routing, drawn from the GDS.
+The picture shows run 009's final database, to which run 010's is
+byte-identical: window banks at the upper left (dark), template RAMs at the
+right edge, search lanes (blue), fit (orange), apply (green) and the window
+loader (red). `runs/aloe_lic_routed.png` shows its routing, drawn from the GDS.
 
-**Status: release 1.0, signed off (SIGNOFF PASS).** Run 009 is the release
-build (record `runs/009-release.rst`). It was made from a fresh clone of commit
-c4502a1 with an empty `build/`, by `make signoff`, from synthesis to GDS. That
-first call stopped at its sign-off step, because `signoff` refuses `--release`
-and `--record` in one run. The make target was then changed to run them apart
-(commit 35e372f, which changes no flow input), the clone was fast-forwarded
-to it, and `make signoff RECORD=1 RELEASE=1 JOBS=10` ran again, keeping every
-flow stage by its content stamp. Its record run gave
+**Status: release 1.0.1, signed off (SIGNOFF PASS), commit a4129d1.** Run 010
+is the release build (record `runs/010-release.rst`). A fresh clone of commit
+c7127ed with an empty `build/` and the locked limits beside it built the
+database by `make signoff RECORD=1 RELEASE=1 JOBS=10`, from synthesis to GDS.
+That call's sign-off failed only its `faults` check, on a fault of the
+clock-tree check's new SPEF rule, which commit a4129d1 fixes without touching
+any flow input. The clone was fast-forwarded to a4129d1 and the same command
+ran again, keeping every flow stage by its content stamp. It ended with
+status 0. Its record run gave
 
-    SIGNOFF PASS aloe_lic: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS aloe_lic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
 and its release run (`--release`, own folder) gave
 
-    SIGNOFF PASS aloe_lic: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+    SIGNOFF PASS aloe_lic: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 The project's own checks (four-state, scan shift through 16 chains, Vt mix,
-utilization and outline, clock insertion and skew, closure report) and their
-six faults passed in the same call, on the same database, and the views were
-written. `signoff/pending` is empty. The call still ended with status 2,
-because the views reader, its last step, could not decide one hold budget at
-FF without the mean clock arrival at the port registers. Given that mean in
-the models' frame, derived in the run record from sign-off's clock check, the
-reader passes (`runs/009-views-read.txt`). In this checkout `signoff lock`
-reads LOCK PASS; the clone had no locked copy beside it to compare.
-Every figure below comes from that call on run 009's database, unless the row
-says otherwise, and the RTL is that of commit 4c2bfb7. Against run 008, the
-only design change is in the clock tree step, which now takes a delay buffer
-off the register trunk when that branch ends late (design review row C11).
+utilization and outline, clock insertion and skew, closure report), their six
+faults, the views, the views reader and its two faults passed in the same call,
+on the same database. `signoff/pending` is empty. Release 1.0.1 changes no
+design input against release 1.0 (run 009), and run 010's database and
+sign-off figures are equal to run 009's. What it adds is the clock arrival
+view, `aloe_lic_clock.csv`, written with the timing models, from which the
+views reader takes the mean clock arrival, so that no figure is given by hand.
+Every figure below comes from run 010 unless the row says otherwise, and the
+RTL is that of commit 4c2bfb7.
 
 The design is flat, so it has one level: sign-off times the whole block in one
 session per mode and corner, and no flat-timing script across levels is needed.
@@ -50,24 +48,24 @@ session per mode and corner, and no flat-timing script across levels is needed.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Block rate, 16x16 with chroma | at most 256 cycles | 229 cycles | sign-off `bench` and `goals`, run 009 |
-| Dependent neighbors | reported | 388 cycles | sign-off `bench`, run 009 |
-| Block rate at the neighbor deadline | at most 256 cycles | 229 cycles | sign-off `goals`, run 009 |
-| Setup, 1.0 GHz | slack of 0 or more | `func` SS +32.6 ps, TT +136.7 ps, FF +183.5 ps; `shift` SS +820.0 ps; TNS 0 in both modes | sign-off `slack`, run 009 |
-| Hold | slack of 0 or more | SS +30.3 ps, TT +15.4 ps, FF +5.8 ps in both modes | sign-off `slack`, run 009 |
-| Slew and capacitance | Liberty limits (320 ps) | met at every corner, no pin over, worst slew 245.9 ps | sign-off `electrical`, run 009 |
-| Clock insertion and skew | at most 350 ps and 80 ps | SS 282.7 to 332.3 ps, skew 49.5 ps; TT 221.2 to 269.6 ps, 48.4 ps; FF 189.9 to 238.3 ps, 48.4 ps | `make check-clock-tree`, run 009 |
-| Outline | 3:2, taller than wide, 52% start | die 142.56 x 213.84 um (30,485 um2), core 138.24 x 207.36 um, 52.18% from the netlist, placed 54.45% | sign-off `goals`, `make check-utilization`, run 009 |
-| Pin edges | by interface | commands and window on top, the rest on the right, clock and reset at the lower left, scan at the bottom | `make check-views-read` on the LEF abstract, run 009; `scripts/check_floorplan.tcl` on the CI placement |
-| Layers | signals M1 to M7, M8 and M9 power | met: signals on M2 to M7 (clock M4 to M7), 447,321 um | sign-off `routing`, run 009 |
-| Vt mix | SLVT at most 32% of cells | 5.90% (5,311 of 89,949 cells) | `make check-vt-mix`, run 009 |
-| Scan | 16 balanced chains, 200 MHz shift | 16 chains of 605 or 606 flops (9,688 in all); the pattern shifts through every chain of the final netlist | `make check-scan-shift`, run 009 |
-| Static IR drop | at most 3% per rail | VDD 14.8 mV (2.11%), VSS 19.5 mV (2.79%), static at the workload power, an estimate (typical-only SRAM power) | sign-off `ir`, run 009 |
-| Power | reported | 69.73 mW in the bench workload at TT, an estimate (typical-only SRAM power) | sign-off `power`, run 009 |
-| Size | about 50,000 cells, ceiling 100,000 | 82,007 synthesized cells, 75,433 without buffers and ties, at `LANE_SAMPLES` = 2 | sign-off `size`, run 009 |
-| Testbench, coverage, mutants | pass | pass | sign-off `bench`, `coverage`, `mutants`, run 009 |
-| Output stall identity | stalled outputs equal the unstalled run | both ports equal by digest (pred_out 32.5%, mv 32.3% of cycles stalled), on the RTL and the final netlist | sign-off `bench` and `gatesim` (`stalls` run), run 009 |
-| DRC and LVS | clean | both pass. The deck ran on 66 of 330 windows in the main run and on 66 more windows each with seeds 11 and 12, all without a violation; 26,471, 25,382 and 26,445 markers in 16 to 18 rules that stock blocks also break are not judged | sign-off `drc` (main run and `--only drc --seed 11`, `--seed 12`), `lvs`, run 009 |
+| Block rate, 16x16 with chroma | at most 256 cycles | 229 cycles | sign-off `bench` and `goals`, run 010 |
+| Dependent neighbors | reported | 388 cycles | sign-off `bench`, run 010 |
+| Block rate at the neighbor deadline | at most 256 cycles | 229 cycles | sign-off `goals`, run 010 |
+| Setup, 1.0 GHz | slack of 0 or more | `func` SS +32.6 ps, TT +136.7 ps, FF +183.5 ps; `shift` SS +820.0 ps; TNS 0 in both modes | sign-off `slack`, run 010 |
+| Hold | slack of 0 or more | SS +30.3 ps, TT +15.4 ps, FF +5.8 ps in both modes | sign-off `slack`, run 010 |
+| Slew and capacitance | Liberty limits (320 ps) | met at every corner, no pin over, worst slew 245.9 ps | sign-off `electrical`, run 010 |
+| Clock insertion and skew | at most 350 ps and 80 ps | SS 282.7 to 332.3 ps, skew 49.5 ps; TT 221.2 to 269.6 ps, 48.4 ps; FF 189.9 to 238.3 ps, 48.4 ps | `make check-clock-tree`, run 010 |
+| Outline | 3:2, taller than wide, 52% start | die 142.56 x 213.84 um (30,485 um2), core 138.24 x 207.36 um, 52.18% from the netlist, placed 54.45% | sign-off `goals`, `make check-utilization`, run 010 |
+| Pin edges | by interface | commands and window on top, the rest on the right, clock and reset at the lower left, scan at the bottom | `make check-views-read` on the LEF abstract, run 010; `scripts/check_floorplan.tcl` on the CI placement |
+| Layers | signals M1 to M7, M8 and M9 power | met: signals on M2 to M7 (clock M4 to M7), 447,321 um | sign-off `routing`, run 010 |
+| Vt mix | SLVT at most 32% of cells | 5.90% (5,311 of 89,949 cells) | `make check-vt-mix`, run 010 |
+| Scan | 16 balanced chains, 200 MHz shift | 16 chains of 605 or 606 flops (9,688 in all); the pattern shifts through every chain of the final netlist | `make check-scan-shift`, run 010 |
+| Static IR drop | at most 3% per rail | VDD 14.8 mV (2.11%), VSS 19.5 mV (2.79%), static at the workload power, an estimate (typical-only SRAM power) | sign-off `ir`, run 010 |
+| Power | reported | 69.73 mW in the bench workload at TT, an estimate (typical-only SRAM power) | sign-off `power`, run 010 |
+| Size | about 50,000 cells, ceiling 100,000 | 82,007 synthesized cells, 75,433 without buffers and ties, at `LANE_SAMPLES` = 2 | sign-off `size`, run 010 |
+| Testbench, coverage, mutants | pass | pass | sign-off `bench`, `coverage`, `mutants`, run 010 |
+| Output stall identity | stalled outputs equal the unstalled run | both ports equal by digest (pred_out 32.5%, mv 32.3% of cycles stalled), on the RTL and the final netlist | sign-off `bench` and `gatesim` (`stalls` run), run 010 |
+| DRC and LVS | clean | both pass. The deck ran on 66 of 330 windows in the main run and on 66 more windows each with seeds 11 and 12 on run 009's identical layout, all without a violation; 26,471, 25,382 and 26,445 markers in 16 to 18 rules that stock blocks also break are not judged | sign-off `drc` and `lvs`, run 010; `--only drc --seed 11`, `--seed 12`, run 009 |
 
 ## What is closed and what is open
 
@@ -78,26 +76,38 @@ mutants in CI), the constraints for the `func` and `shift` modes, the flow
 from synthesis to GDS with scan chains, macros, pins, power grid, clock tree
 and repair hooks, the content-keyed stage runner, the project's own checks
 with a fault for each, the hand-off closure report (`doc/closure_report.rst`,
-generated on run 009), the hand-off views (`make views`) and their reader
-(`make check-views-read`), and sign-off and release 1.0 on run 009.
+generated on run 010), the hand-off views (`make views`) with the clock
+arrival view, their reader (`make check-views-read`), and sign-off and
+release 1.0.1 on run 010.
 
 Open:
-- The ECO stage (`make eco`) times the routed database on sign-off's own SPEF
-  and repairs it, but its route step is not bounded yet. Its router step holds
-  every other net's wiring as obstructions and routes the changed nets. It
-  routed 40 nets of run 007 clean in 15 minutes, but on run 007's full ECO (74
-  nets, 36 new cells) the 1,180,379 obstructions took the first pass past
-  12 GB at 20% of the die, where a memory cap stopped it. A plain
-  `detailed_route` on the same database went through its first pass at the
-  pace of a full route (10% in 4 minutes at six threads, 8.3 GB), which is the
-  same cost as routing again. Release 1.0 needs no ECO.
+- Release 1.1, the LIC offset clamp as a functional ECO on the routed release
+  database, is in progress and not signed off. The RTL, model and testbench
+  changes are patches in `eco/` that `make eco-sources` applies to a copy
+  (`make eco-model`, `eco-bench`, `eco-mutant`, `eco-synth`). On the patched
+  RTL and on its synthesized netlist the bench passes 12 of 12 runs, the
+  patched model reaches both bounds in luma and chroma, and four clamp mutants
+  are killed. The clamp reaches only luma through the search, since the search
+  uses the luma fit alone. The clamp also acts in the release workload (7 of
+  its 96 fits lie above 511), not only under strong brightness changes. The
+  layout ECO (`make eco`, `flow/eco_clamp.tcl`) finds the offset logic by
+  query, adds 40 clamp cells named `eco_clamp_*` in free sites without moving
+  any placed cell, and routes only the changed nets on a cropped copy: 172
+  nets in 15 min 34 s and 12 min 17 s at two threads, 4.0 GB at most, against
+  1 h 39 min and 30.3 GB for run 010's full route at fourteen threads. Its
+  best routed result misses setup at SS by 44.2 ps on the offset registers,
+  and the 20 ps hold margin at the input ports has not yet been carried
+  through a route. No sign-off configuration for the ECO exists yet. The
+  offset registers' own output paths have more than 600 ps of slack, so the
+  next attempt is to clamp where the registers are read rather than ahead of
+  them, with the RTL patch changed to match.
 - The planned M6 and M7 trunk with a non-default rule is not built (the
   specification's clocking section gives the reason). The register branch
   keeps two delay buffers and two root buffers in series.
 - Hold at FF is +5.8 ps, on a path from the port `pred_in_data[59]`, where the
   flow's 20 ps hold margin does not reach because the port's minimum input
   delay is the budget's 0 ps.
-- The size is 82,007 synthesized cells (run 009) against the planned 50,000. The search
+- The size is 82,007 synthesized cells (run 010) against the planned 50,000. The search
   unit and the fit are larger than estimated (run 001). `LANE_SAMPLES` stays
   at 2.
 - The fit runs once at the start vector. When the start vector is several
@@ -112,16 +122,19 @@ Open:
 - The `mv` side of the output stall is exercised only by the `mv_backpressure`
   and `long_stall` runs, which compare with the model; a random third of stall
   cycles never fills the `mv` FIFO to its threshold in the `stalls` run.
-- `make signoff` ends with status 2 on run 009, because `make
-  check-views-read` is given no mean clock arrival and bounds it by the
-  models' clock-tree paths, where the hold budget of `pred_in_data[40]` at FF
-  reads -3.2 to +49.5 ps. The views carry no mean arrival of their own. With
-  the mean derived from sign-off's clock check (203.4 ps at FF), the reader
-  passes and that hold is met by 34.7 ps; the derivation is in the run record
-  and was done by hand.
-- The clock-tree check reads whichever of sign-off's SPEF files it finds
-  first, not the corner's own. The three are byte-identical on run 009, since
-  one set of RC rules serves every corner.
+- Release 1.0.1's call ran in two parts. The first call, in a fresh clone of
+  c7127ed with an empty `build/`, built run 010's database and passed every
+  sign-off check but `faults`: in sign-off's own copy of the project the
+  clock-tree and closure checks found a sign-off folder without parasitics
+  and stopped (fixed in a4129d1). The clone was fast-forwarded to a4129d1,
+  which changes no flow input, and the second call kept every flow stage by
+  its content stamp. One call from a fresh clone of the fixed commit with an
+  empty `build/` has not yet been run.
+- The timing models count hold at the ports from the clock arrival view's
+  mean. At FF the hold budget of `pred_in_data[40]` is met by 22.9 ps there.
+  Run 009's record had derived the means by hand as 288.1, 231.6 and
+  203.4 ps, 11.8 to 17.5 ps later than the measured 270.6, 217.9 and
+  191.6 ps, so its 34.7 ps for that budget was too high.
 - The views reader found that the Liberty models' `area` attribute lacks its
   closing semicolon (as OpenSTA writes it), and that the M9 obstruction of
   the LEF abstract also covers the strap ends, so the top's M9 straps must land
@@ -150,12 +163,15 @@ Other targets:
 | `make bench` | Runs the fourteen testbench runs under `signoff` |
 | `make function` | Runs the testbench, coverage and mutants under `signoff` (the goals need the layout's die area, so the whole run judges them) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Runs the flow to that stage in `build/flow`; a stage runs again only when the content of its inputs changes |
-| `make signoff` | Runs the flow to GDS, `signoff run`, the project's own checks, their faults and the views; fails at the end if any step failed. With `ECO=1` it runs the ECO stage first and judges its database, and `SIGNOFF_FLAGS="--release --record"` makes the sign-off run the release run |
-| `make eco` | Extracts the routed database with sign-off's parasitics step, repairs it on that SPEF and routes the changed nets (variant `base_eco`) |
+| `make signoff` | Runs the flow to GDS, `signoff run`, the project's own checks, their faults, the views, the views reader and its faults; fails at the end if any step failed. `RECORD=1` records the sign-off run's figures, `RELEASE=1` adds a `--release` run in `build/signoff/release`, and `ECO=1` runs the ECO stage first and judges its database |
+| `make eco` | Release 1.1, in progress: extracts the routed database with sign-off's parasitics step, adds the offset clamp and its repairs on that SPEF, and routes the changed nets on a cropped copy (variant `base_eco`) |
+| `make eco-sources`, `eco-model`, `eco-bench`, `eco-mutant`, `eco-synth` | Apply the patches of `eco/` to a copy under `build/eco/src`, test the patched model and cases, run the bench on the patched RTL (or on `ECO_NETLIST`), kill the clamp mutants, and synthesize the patched RTL (variant `eco_rtl`) |
 | `make own-checks` | Runs the project's own checks on the final database |
 | `make check-faults` | Plants one fault for each own check and expects each check to fail |
-| `make views` | Writes the hand-off views into `build/views/`: GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF, and the SDC of both modes |
-| `make check-views-read` | Reads the views in `build/views/` as the top does: LEF pins, supply straps and obstructions, the timing models' port arcs against the budgets, and the SDC files |
+| `make views` | Writes the hand-off views into `build/views/`: GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF, the clock arrival view, and the SDC of both modes |
+| `make check-views-read` | Reads the views in `build/views/` as the top does: LEF pins, supply straps and obstructions, the timing models' port arcs against the budgets at the clock arrival view's mean, and the SDC files; and compares the clock table of the integration notes with the clock arrival view |
+| `make check-views-faults` | Runs the views reader on a clock arrival view without its FF row and on one whose FF mean is too early, and expects both to fail |
+| `make doc-clock-table RUN_NAME=...` | Regenerates the clock table of the integration notes from `build/views/aloe_lic_clock.csv` |
 | `make picture` | Draws the final layout by unit and its routing from the GDS into `runs/` |
 
 `FLOW_VARIANT` selects the flow variant (default `base`) for the flow, the
