@@ -18,6 +18,7 @@ Run    Commit    Stage reached     WNS         TNS        Hold      Overflow    
 008    3992fb9   sign-off          +7.2        0          +15.0     0           clean      17,111  ``008-closure.rst``
 009    c4502a1   release           +32.6       0          +5.8      0           clean      17,049  ``009-release.rst``
 010    c7127ed   release           +32.6       0          +5.8      0           clean      17,049  ``010-release.rst``
+011    abb030f   release           +32.6       0          +5.8      0           clean      17,049  ``011-release.rst``
 =====  ========  ================  ==========  =========  ========  ==========  =========  ======  ======================================
 
 Run 002 includes the extra 60 ps of pre-tree setup uncertainty. Runs 003 to 005 give
@@ -34,3 +35,6 @@ Run 009 builds the same RTL with the flow of ff134fa (register-trunk rebalance)
 from a fresh clone of c4502a1, and is signed off for release 1.0.
 Run 010 builds the same RTL and flow from a fresh clone of c7127ed, which adds
 the clock arrival view, and gives a database byte-identical to run 009's.
+Run 011 builds the same RTL and flow from a fresh clone of abb030f in one
+``make signoff RECORD=1 RELEASE=1`` call, which ended with status 0, and gives a
+database and sign-off figures equal to runs 009 and 010.

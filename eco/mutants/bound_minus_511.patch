@@ -1,12 +1,12 @@
 Deliberate test bug: the lower offset bound raised to -511
 --- a/rtl/fit_solve.sv
 +++ b/rtl/fit_solve.sv
-@@ -147,7 +147,7 @@
-   assign offset_full = 16'(offset_difference >>> offset_log);
+@@ -159,7 +159,7 @@
+   // The registers keep the fit's full value, and every reader takes the clamped one.
+   for (genvar component = 0; component < 3; component++) begin : g_clamp
+     assign offset_clamped[component] =
+-      ($signed(offset[component]) < -16'sd512) ? -16'sd512 :
++      ($signed(offset[component]) < -16'sd511) ? -16'sd511 :
+       ($signed(offset[component]) >  16'sd511) ?  16'sd511 : offset[component];
+   end
  
-   // Clamp to the signed range of a 10-bit sample
--  assign offset_clamped = (offset_full < -16'sd512) ? -16'sd512 : (offset_full > 16'sd511) ? 16'sd511 : offset_full;
-+  assign offset_clamped = (offset_full < -16'sd511) ? -16'sd511 : (offset_full > 16'sd511) ? 16'sd511 : offset_full;
- 
-   always_ff @(posedge gated_clk) begin
-     offset_component[0] <= divide_component;

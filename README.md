@@ -14,15 +14,12 @@ byte-identical: window banks at the upper left (dark), template RAMs at the
 right edge, search lanes (blue), fit (orange), apply (green) and the window
 loader (red). `runs/aloe_lic_routed.png` shows its routing, drawn from the GDS.
 
-**Status: release 1.0.1, signed off (SIGNOFF PASS), commit a4129d1.** Run 010
-is the release build (record `runs/010-release.rst`). A fresh clone of commit
-c7127ed with an empty `build/` and the locked limits beside it built the
-database by `make signoff RECORD=1 RELEASE=1 JOBS=10`, from synthesis to GDS.
-That call's sign-off failed only its `faults` check, on a fault of the
-clock-tree check's new SPEF rule, which commit a4129d1 fixes without touching
-any flow input. The clone was fast-forwarded to a4129d1 and the same command
-ran again, keeping every flow stage by its content stamp. It ended with
-status 0. Its record run gave
+**Status: release 1.0.1, signed off (SIGNOFF PASS), commit abb030f.** Run 011
+is the release build (record `runs/011-release.rst`). A fresh clone of commit
+abb030f with an empty `build/` and the locked limits beside it ran
+`make signoff RECORD=1 RELEASE=1 JOBS=10` once, from synthesis to GDS, sign-off,
+the own checks and the views. The call ended with status 0 after 1 h 58 min on
+a 15-core machine. Its record run gave
 
     SIGNOFF PASS aloe_lic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
@@ -33,12 +30,14 @@ and its release run (`--release`, own folder) gave
 The project's own checks (four-state, scan shift through 16 chains, Vt mix,
 utilization and outline, clock insertion and skew, closure report), their six
 faults, the views, the views reader and its two faults passed in the same call,
-on the same database. `signoff/pending` is empty. Release 1.0.1 changes no
-design input against release 1.0 (run 009), and run 010's database and
-sign-off figures are equal to run 009's. What it adds is the clock arrival
-view, `aloe_lic_clock.csv`, written with the timing models, from which the
-views reader takes the mean clock arrival, so that no figure is given by hand.
-Every figure below comes from run 010 unless the row says otherwise, and the
+on the same database. `runs/signoff.csv` and `doc/closure_report.rst` came out
+byte-identical to the committed files. `signoff/pending` is empty. Release
+1.0.1 changes no design input against release 1.0 (run 009), and the database
+and sign-off figures of runs 010 and 011 are equal to run 009's. What it adds is
+the clock arrival view, `aloe_lic_clock.csv`, written with the timing models,
+from which the views reader takes the mean clock arrival, so that no figure is
+given by hand. Run 010 made the same database in two calls (`runs/010-release.rst`).
+Every figure below comes from run 011 unless the row says otherwise, and the
 RTL is that of commit 4c2bfb7.
 
 The design is flat, so it has one level: sign-off times the whole block in one
@@ -48,24 +47,24 @@ session per mode and corner, and no flat-timing script across levels is needed.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Block rate, 16x16 with chroma | at most 256 cycles | 229 cycles | sign-off `bench` and `goals`, run 010 |
-| Dependent neighbors | reported | 388 cycles | sign-off `bench`, run 010 |
-| Block rate at the neighbor deadline | at most 256 cycles | 229 cycles | sign-off `goals`, run 010 |
-| Setup, 1.0 GHz | slack of 0 or more | `func` SS +32.6 ps, TT +136.7 ps, FF +183.5 ps; `shift` SS +820.0 ps; TNS 0 in both modes | sign-off `slack`, run 010 |
-| Hold | slack of 0 or more | SS +30.3 ps, TT +15.4 ps, FF +5.8 ps in both modes | sign-off `slack`, run 010 |
-| Slew and capacitance | Liberty limits (320 ps) | met at every corner, no pin over, worst slew 245.9 ps | sign-off `electrical`, run 010 |
-| Clock insertion and skew | at most 350 ps and 80 ps | SS 282.7 to 332.3 ps, skew 49.5 ps; TT 221.2 to 269.6 ps, 48.4 ps; FF 189.9 to 238.3 ps, 48.4 ps | `make check-clock-tree`, run 010 |
-| Outline | 3:2, taller than wide, 52% start | die 142.56 x 213.84 um (30,485 um2), core 138.24 x 207.36 um, 52.18% from the netlist, placed 54.45% | sign-off `goals`, `make check-utilization`, run 010 |
-| Pin edges | by interface | commands and window on top, the rest on the right, clock and reset at the lower left, scan at the bottom | `make check-views-read` on the LEF abstract, run 010; `scripts/check_floorplan.tcl` on the CI placement |
-| Layers | signals M1 to M7, M8 and M9 power | met: signals on M2 to M7 (clock M4 to M7), 447,321 um | sign-off `routing`, run 010 |
-| Vt mix | SLVT at most 32% of cells | 5.90% (5,311 of 89,949 cells) | `make check-vt-mix`, run 010 |
-| Scan | 16 balanced chains, 200 MHz shift | 16 chains of 605 or 606 flops (9,688 in all); the pattern shifts through every chain of the final netlist | `make check-scan-shift`, run 010 |
-| Static IR drop | at most 3% per rail | VDD 14.8 mV (2.11%), VSS 19.5 mV (2.79%), static at the workload power, an estimate (typical-only SRAM power) | sign-off `ir`, run 010 |
-| Power | reported | 69.73 mW in the bench workload at TT, an estimate (typical-only SRAM power) | sign-off `power`, run 010 |
-| Size | about 50,000 cells, ceiling 100,000 | 82,007 synthesized cells, 75,433 without buffers and ties, at `LANE_SAMPLES` = 2 | sign-off `size`, run 010 |
-| Testbench, coverage, mutants | pass | pass | sign-off `bench`, `coverage`, `mutants`, run 010 |
-| Output stall identity | stalled outputs equal the unstalled run | both ports equal by digest (pred_out 32.5%, mv 32.3% of cycles stalled), on the RTL and the final netlist | sign-off `bench` and `gatesim` (`stalls` run), run 010 |
-| DRC and LVS | clean | both pass. The deck ran on 66 of 330 windows in the main run and on 66 more windows each with seeds 11 and 12 on run 009's identical layout, all without a violation; 26,471, 25,382 and 26,445 markers in 16 to 18 rules that stock blocks also break are not judged | sign-off `drc` and `lvs`, run 010; `--only drc --seed 11`, `--seed 12`, run 009 |
+| Block rate, 16x16 with chroma | at most 256 cycles | 229 cycles | sign-off `bench` and `goals`, run 011 |
+| Dependent neighbors | reported | 388 cycles | sign-off `bench`, run 011 |
+| Block rate at the neighbor deadline | at most 256 cycles | 229 cycles | sign-off `goals`, run 011 |
+| Setup, 1.0 GHz | slack of 0 or more | `func` SS +32.6 ps, TT +136.7 ps, FF +183.5 ps; `shift` SS +820.0 ps; TNS 0 in both modes | sign-off `slack`, run 011 |
+| Hold | slack of 0 or more | SS +30.3 ps, TT +15.4 ps, FF +5.8 ps in both modes | sign-off `slack`, run 011 |
+| Slew and capacitance | Liberty limits (320 ps) | met at every corner, no pin over, worst slew 245.9 ps | sign-off `electrical`, run 011 |
+| Clock insertion and skew | at most 350 ps and 80 ps | SS 282.7 to 332.3 ps, skew 49.5 ps; TT 221.2 to 269.6 ps, 48.4 ps; FF 189.9 to 238.3 ps, 48.4 ps | `make check-clock-tree`, run 011 |
+| Outline | 3:2, taller than wide, 52% start | die 142.56 x 213.84 um (30,485 um2), core 138.24 x 207.36 um, 52.18% from the netlist, placed 54.45% | sign-off `goals`, `make check-utilization`, run 011 |
+| Pin edges | by interface | commands and window on top, the rest on the right, clock and reset at the lower left, scan at the bottom | `make check-views-read` on the LEF abstract, run 011; `scripts/check_floorplan.tcl` on the CI placement |
+| Layers | signals M1 to M7, M8 and M9 power | met: signals on M2 to M7 (clock M4 to M7), 447,321 um | sign-off `routing`, run 011 |
+| Vt mix | SLVT at most 32% of cells | 5.90% (5,311 of 89,949 cells) | `make check-vt-mix`, run 011 |
+| Scan | 16 balanced chains, 200 MHz shift | 16 chains of 605 or 606 flops (9,688 in all); the pattern shifts through every chain of the final netlist | `make check-scan-shift`, run 011 |
+| Static IR drop | at most 3% per rail | VDD 14.8 mV (2.11%), VSS 19.5 mV (2.79%), static at the workload power, an estimate (typical-only SRAM power) | sign-off `ir`, run 011 |
+| Power | reported | 69.73 mW in the bench workload at TT, an estimate (typical-only SRAM power) | sign-off `power`, run 011 |
+| Size | about 50,000 cells, ceiling 100,000 | 82,007 synthesized cells, 75,433 without buffers and ties, at `LANE_SAMPLES` = 2 | sign-off `size`, run 011 |
+| Testbench, coverage, mutants | pass | pass | sign-off `bench`, `coverage`, `mutants`, run 011 |
+| Output stall identity | stalled outputs equal the unstalled run | both ports equal by digest (pred_out 32.5%, mv 32.3% of cycles stalled), on the RTL and the final netlist | sign-off `bench` and `gatesim` (`stalls` run), run 011 |
+| DRC and LVS | clean | both pass. The deck ran on 66 of 330 windows in the main run and on 66 more windows each with seeds 11 and 12 on run 009's identical layout, all without a violation; 26,471, 25,382 and 26,445 markers in 16 to 18 rules that stock blocks also break are not judged | sign-off `drc` and `lvs`, run 011; `--only drc --seed 11`, `--seed 12`, run 009 |
 
 ## What is closed and what is open
 
@@ -76,9 +75,9 @@ mutants in CI), the constraints for the `func` and `shift` modes, the flow
 from synthesis to GDS with scan chains, macros, pins, power grid, clock tree
 and repair hooks, the content-keyed stage runner, the project's own checks
 with a fault for each, the hand-off closure report (`doc/closure_report.rst`,
-generated on run 010), the hand-off views (`make views`) with the clock
+generated on runs 010 and 011), the hand-off views (`make views`) with the clock
 arrival view, their reader (`make check-views-read`), and sign-off and
-release 1.0.1 on run 010.
+release 1.0.1 on run 011.
 
 Open:
 - Release 1.1, the LIC offset clamp as a functional ECO on the routed release
@@ -99,15 +98,21 @@ Open:
   and the 20 ps hold margin at the input ports has not yet been carried
   through a route. No sign-off configuration for the ECO exists yet. The
   offset registers' own output paths have more than 600 ps of slack, so the
-  next attempt is to clamp where the registers are read rather than ahead of
-  them, with the RTL patch changed to match.
+  RTL patch now clamps where the registers are read: the registers keep the
+  fit's full value under their release names, and every reader takes the
+  clamped one. On that patch the bench passes 12 of 12 runs on the RTL
+  (`make eco-bench`, this commit); the netlist bench, the mutants and the
+  synthesis comparison were not yet repeated on it. `flow/eco_clamp.tcl`
+  still builds the earlier clamp ahead of the registers and has to be
+  rewritten for the new patch; this commit's physical ECO does not match its
+  RTL patch.
 - The planned M6 and M7 trunk with a non-default rule is not built (the
   specification's clocking section gives the reason). The register branch
   keeps two delay buffers and two root buffers in series.
 - Hold at FF is +5.8 ps, on a path from the port `pred_in_data[59]`, where the
   flow's 20 ps hold margin does not reach because the port's minimum input
   delay is the budget's 0 ps.
-- The size is 82,007 synthesized cells (run 010) against the planned 50,000. The search
+- The size is 82,007 synthesized cells (run 011) against the planned 50,000. The search
   unit and the fit are larger than estimated (run 001). `LANE_SAMPLES` stays
   at 2.
 - The fit runs once at the start vector. When the start vector is several
@@ -122,14 +127,8 @@ Open:
 - The `mv` side of the output stall is exercised only by the `mv_backpressure`
   and `long_stall` runs, which compare with the model; a random third of stall
   cycles never fills the `mv` FIFO to its threshold in the `stalls` run.
-- Release 1.0.1's call ran in two parts. The first call, in a fresh clone of
-  c7127ed with an empty `build/`, built run 010's database and passed every
-  sign-off check but `faults`: in sign-off's own copy of the project the
-  clock-tree and closure checks found a sign-off folder without parasitics
-  and stopped (fixed in a4129d1). The clone was fast-forwarded to a4129d1,
-  which changes no flow input, and the second call kept every flow stage by
-  its content stamp. One call from a fresh clone of the fixed commit with an
-  empty `build/` has not yet been run.
+- Release 1.0.1's one-call build (run 011) ran on a faster machine than run 010's;
+  its stage times compare machines, not flows.
 - The timing models count hold at the ports from the clock arrival view's
   mean. At FF the hold budget of `pred_in_data[40]` is met by 22.9 ps there.
   Run 009's record had derived the means by hand as 288.1, 231.6 and
