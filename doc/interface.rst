@@ -221,6 +221,13 @@ when the search is skipped. The refined vector follows the Search section of the
 specification, and the compensated prediction follows its Fit arithmetic and
 Apply sections. Both are bit-exact to the reference model.
 
+Release 1.1 clamps the LIC offset to -512 to 511 (specification, Fit
+arithmetic, step 4). The ports, packet formats, handshakes, budgets and reset
+cycles are those of release 1.0. Only the values change, and only for blocks
+whose offset before the clamp lies outside that range: their refined vector can
+differ, since the search's adjusted reference samples use the clamped offset,
+and so can their compensated prediction.
+
 
 Shared resources and ordering
 =============================

@@ -18,6 +18,21 @@ cycles are given in the Aloe-LIC interface, and what the decoder top needs to
 place and time the macro in the Aloe-LIC integration notes.
 
 
+Releases
+========
+
+Release 1.0 is the design as first laid out and signed off; release 1.0.1
+changes none of its inputs and adds the clock arrival view. Release 1.1 clamps
+the LIC offset of every component to the signed range of a 10-bit sample, -512
+to 511 (step 4 under Fit arithmetic). The search's adjusted reference samples
+and the apply unit's output use the clamped value. The scale, the zero
+denominator rule and ``lic_on`` = 0 (scale 64, offset 0) are unchanged, and so
+are the ports, packet formats, timing and reset. Release 1.0 reaches offsets of
+-8,169 to 9,207, so the two releases differ for a block only where one of its
+offsets lies outside -512 to 511. Release 1.1 is made as a functional ECO on release 1.0's routed
+database, which stays buildable and signed off as it was.
+
+
 Units
 =====
 
@@ -190,8 +205,9 @@ and solves each component as follows.
 1. If n is 0 or ``lic_on`` is 0, scale is 64 and offset is 0.
 2. Otherwise, if den is 0, scale is 64.
 3. Otherwise scale is num*64/den truncated toward zero and clamped to -512..511.
-4. In cases 2 and 3, offset = (Sy - ((scale*Sx) >> 6)) >> k, where both shifts
-   are arithmetic and round toward minus infinity.
+4. In cases 2 and 3, offset = clamp((Sy - ((scale*Sx) >> 6)) >> k, -512, 511),
+   where both shifts are arithmetic and round toward minus infinity. The clamp
+   is new in release 1.1; release 1.0 used the unclamped value.
 
 Scale is a signed 10-bit value with six fractional bits, so 64 is unity. The
 divider first tests \|num\|*64 >= 512*den. When the test holds, the quotient
@@ -212,16 +228,20 @@ den                          below 2^32             33, unsigned
 \|num\|*64                   below 2^38             38, unsigned
 scale                        -512 to 511            10, signed
 scale*Sx                     magnitude below 2^25   26, signed
-offset                       -8,169 to 9,207        16, signed
+offset before the clamp      -8,169 to 9,207        16, signed
+offset                       -512 to 511            10, signed
 ===========================  =====================  ===============
 
 A sample is at most 1023 and n is at most 64. Sx and Sy therefore stay at or
 below 64 x 1023, and Sxx and Sxy at or below 64 x 1023^2, which is below 2^26.
 Each of the four products is at most (64 x 1023)^2, below 2^32. Their difference
 num needs 33 bits with its sign, and den, which is never negative, needs 32. The
-datapath carries one guard bit more in each. The offset is lowest with Sy = 0,
-Sx at its maximum and scale 511, and highest with both sums at their maximum and
-scale -512.
+datapath carries one guard bit more in each. The offset before the clamp is
+lowest with Sy = 0, Sx at its maximum and scale 511, and highest with both sums
+at their maximum and scale -512. The clamp to the signed range of a 10-bit
+sample changes it only where it lies outside -512 to 511. The fit's offset
+registers keep the 16-bit value before the clamp, and the clamp sits where the
+search and apply read them, so both use the clamped value.
 
 
 Search

@@ -6,7 +6,7 @@ ECO_SOURCE := $(ECO_WORK)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_JOBS ?= 4
 
-.PHONY: eco-sources eco-model eco-bench eco-mutant eco-synth
+.PHONY: eco-sources eco-model eco-design eco-bench eco-mutant eco-synth
 
 # Patch a fresh copy, then update the working copy only where content changed, so that the synthesis does not
 # run again for an unchanged file
@@ -53,6 +53,10 @@ eco-model: eco-sources
 	@echo "eco: with the release model, the patched generator writes the committed cases"
 	@echo "eco: changed case files against tests/cases:"
 	@diff -r -q tests/cases $(ECO_SOURCE)/tests/cases | sed 's/^/  /' || true
+
+# Design description of the patched copy, for the ECO's sign-off configuration
+eco-design: eco-model
+	python3 eco/design_json.py design.json $(ECO_SOURCE) $(ECO_WORK)/design.json
 
 # Synthesis of the patched RTL in a flow variant of its own, compared with the release synthesis
 # The timing step reads both synthesized databases at SS with ideal clocks and no wires, so its slack only

@@ -27,8 +27,8 @@ for mutant in "${mutants[@]}" release; do
     mkdir -p "$copy"
     cp -a "$source_dir/." "$copy/"
     if [ "$name" = release ]; then
-        cp rtl/fit_solve.sv "$copy/rtl/fit_solve.sv"
-        echo "eco-mutant: $name: fit_solve.sv of release 1.0, without the clamp"
+        cp rtl/fit_solve.sv rtl/fit.sv "$copy/rtl/"
+        echo "eco-mutant: $name: fit_solve.sv and fit.sv of release 1.0, without the clamp"
     else
         patch -p1 -d "$copy" --batch --forward --fuzz=0 --no-backup-if-mismatch < "$mutant" > /dev/null ||
             fail "$mutant does not apply"

@@ -45,132 +45,138 @@ foreach inst [$block getInsts] {
     set cell_before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Map each net of a register's D cone to its distance from the D pin
-proc d_cone {register depth} {
-    set net [[$register findITerm D] getNet]
-    set level [dict create $net 0]
+# Find each offset register's output net and the pins that read the offset
+# The registers are scan flops with an inverted output only, so each net carries the inverted offset bit, and
+# their enable is a multiplexer that feeds the register's own output back to its D pin. A pin stays on the
+# raw value if it belongs to the scan chain (a scan input, or a buffer whose loads are all in the chain) or
+# to that feedback: the cells that lie both within four levels after the register's output and within four
+# levels before its D pin. Inverters and buffers of the feedback are followed to the readers behind them,
+# with their polarity. Every other pin reads the offset and moves to the clamped bit.
+proc scan_only {iterm} {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+        return [expr {[[$iterm getMTerm] getName] eq "SI"}]
+    }
+    if {![string match BUF* [$master getName]] && ![string match HB* [$master getName]]} {
+        return 0
+    }
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal]} continue
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && ![scan_only $load]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+proc combinational {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isSequential] && [$master getType] eq "CORE"}]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc cells_after {net depth} {
+    set cells [dict create]
     set frontier [list $net]
-    for {set step 1} {$step <= $depth} {incr step} {
+    for {set level 0} {$level < $depth} {incr level} {
         set next {}
         foreach net $frontier {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || [[[$driver getInst] getMaster] isSequential]} continue
-            foreach iterm [[$driver getInst] getITerms] {
-                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-                set input [$iterm getNet]
-                if {![dict exists $level $input]} {
-                    dict set level $input $step
-                    lappend next $input
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![combinational $inst] || [dict exists $cells [$inst getName]]} continue
+                dict set cells [$inst getName] 1
+                set output [output_net $inst]
+                if {$output ne "NULL"} {
+                    lappend next $output
                 }
             }
         }
         set frontier $next
     }
-    return $level
+    return $cells
 }
 
-# Evaluate a cell's output from its Liberty function
-proc cell_output {inst values_name} {
-    upvar $values_name values
-    set master [[$inst getMaster] getName]
-    if {![info exists ::cell_function($master)]} {
-        foreach port [get_lib_pins -of_objects [lindex [get_lib_cells */$master] 0]] {
-            if {[get_property $port direction] eq "output"} {
-                set ::cell_function($master) [$port function]
-            }
-        }
-    }
-    set expression ""
-    foreach token [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*|[!*+^()]} $::cell_function($master)] {
-        switch -- $token {
-            "*" {append expression " && "}
-            "+" {append expression " || "}
-            "!" - "^" - "(" - ")" {append expression $token}
-            default {
-                set net [[$inst findITerm $token] getNet]
-                append expression [cone_value $net values]
-            }
-        }
-    }
-    return [expr $expression ? 1 : 0]
-}
-
-proc cone_value {net values_name} {
-    upvar $values_name values
-    if {[info exists values($net)]} {
-        return $values($net)
-    }
-    set values($net) [cell_output [[$net getFirstOutput] getInst] values]
-    return $values($net)
-}
-
-# Find each bit of offset_full, the nearest net that all three components' D cones share
-# Synthesis has merged the register enable into the bus logic, so a bit reaches D directly, through a NAND2
-# with the enable or inverted. The bit's polarity comes from evaluating the few gates in between.
-set offset_nets {}
-for {set bit 0} {$bit < 16} {incr bit} {
-    set cones {}
-    foreach component {0 1 2} {
-        lappend cones [d_cone $register([expr {16 * $component + $bit}]) 2]
-    }
-    set best {}
-    dict for {net level} [lindex $cones 0] {
-        if {$level == 0 || ![dict exists [lindex $cones 1] $net] || ![dict exists [lindex $cones 2] $net]} continue
-        set depth [expr {max($level, [dict get [lindex $cones 1] $net], [dict get [lindex $cones 2] $net])}]
-        lappend best [list $depth $net]
-    }
-    set best [lsort -integer -index 0 $best]
-    if {[llength $best] == 0 || ([llength $best] > 1 && [lindex $best 0 0] == [lindex $best 1 0])} {
-        error "ECO: no single offset_full net for bit $bit: $best"
-    }
-    lassign [lindex $best 0] depth net
-    if {[llength [$net getITerms]] != 4} {
-        error "ECO: offset_full bit $bit ([$net getName]) has [expr {[llength [$net getITerms]] - 1}] loads, not 3"
-    }
-
-    set polarity {}
-    foreach component {0 1 2} cone $cones {
-        set d_net [[$register([expr {16 * $component + $bit}]) findITerm D] getNet]
-        set leaves {}
-        dict for {other level} $cone {
-            if {$other eq $net} continue
-            set driver [$other getFirstOutput]
-            if {$level == $depth || $driver eq "NULL" || [[[$driver getInst] getMaster] isSequential]} {
-                lappend leaves $other
-            }
-        }
-        for {set pattern 0} {$pattern < (1 << [llength $leaves])} {incr pattern} {
-            set outputs {}
-            foreach value {0 1} {
-                array unset values
-                set values($net) $value
-                foreach leaf $leaves shift [lsearch -all $leaves *] {
-                    set values($leaf) [expr {($pattern >> $shift) & 1}]
+proc cells_before {net depth} {
+    set cells [dict create]
+    set frontier [list $net]
+    for {set level 0} {$level < $depth} {incr level} {
+        set next {}
+        foreach net $frontier {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set inst [$driver getInst]
+            if {![combinational $inst] || [dict exists $cells [$inst getName]]} continue
+            dict set cells [$inst getName] 1
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend next [$iterm getNet]
                 }
-                lappend outputs [cone_value $d_net values]
-            }
-            if {[lindex $outputs 0] != [lindex $outputs 1]} {
-                lappend polarity [lindex $outputs 1]
             }
         }
+        set frontier $next
     }
-    set polarity [lsort -unique $polarity]
-    if {[llength $polarity] != 1} {
-        error "ECO: offset_full bit $bit ([$net getName]) has no single polarity at D"
+    return $cells
+}
+
+# Collect the readers of a net that carries the bit in polarity true (1) or inverted (0)
+proc readers {net true feedback} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [scan_only $iterm]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $feedback [$inst getName]]} {
+            if {[regexp {^(INV|BUF|HB)} [[$inst getMaster] getName] -> kind] && [output_net $inst] ne "NULL"} {
+                lappend found {*}[readers [output_net $inst] [expr {$kind eq "INV" ? !$true : $true}] $feedback]
+            }
+            continue
+        }
+        lappend found [list $iterm $true]
     }
-    set offset_net($bit) $net
-    set offset_true($bit) $polarity
-    lappend offset_nets $net
-    puts "ECO: offset_full\[$bit\] [expr {$polarity ? "is" : "inverted is"}] net [$net getName], depth $depth, loads\
-        [lrange [net_pins $net] 0 end]"
+    return $found
 }
-puts "ECO: [llength [lsort -unique $offset_nets]] offset_full nets"
-if {[llength [lsort -unique $offset_nets]] != 16} {
-    error "ECO: expected 16 offset_full nets"
-}
+
 set record [open $eco_results/6_eco_offset_nets.txt w]
-for {set bit 0} {$bit < 16} {incr bit} {
-    puts $record "$bit [$offset_net($bit) getName] $offset_true($bit)"
+for {set index 0} {$index < 48} {incr index} {
+    set net [[$register($index) findITerm QN] getNet]
+    set d_net [[$register($index) findITerm D] getNet]
+    if {$net eq "NULL" || $d_net eq "NULL"} {
+        error "ECO: offset register $index has no output or no D net"
+    }
+    set offset_net($index) $net
+    set after [cells_after $net 4]
+    set feedback [dict create]
+    dict for {name -} [cells_before $d_net 4] {
+        if {[dict exists $after $name]} {
+            dict set feedback $name 1
+        }
+    }
+    set loads($index) [readers $net 0 $feedback]
+    if {[llength $loads($index)] == 0} {
+        error "ECO: offset register $index ([$net getName]) has no reader"
+    }
+    set names {}
+    foreach load $loads($index) {
+        lassign $load iterm true
+        lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]:[expr {$true ? "true" : "inverted"}]"
+    }
+    puts "ECO: offset\[$index\] inverted on [$net getName], feedback cells [lsort [dict keys $feedback]],\
+        readers [join $names { }]"
+    puts $record "$index [$net getName] [join $names ,]"
 }
 close $record
 
@@ -187,13 +193,22 @@ foreach record $fillers {
 puts "ECO: [llength $fillers] fillers taken out"
 
 # Add the clamp cells
-# A clamped value lies in [-512, 511], so bits 9 to 14 of the result equal the sign, and bits 0 to 8 are
-# sign ? (bit & all of bits 9 to 14) : (bit | any of bits 9 to 14). The sign arrives last, so it only selects
-# in the final AOI22. Each gate takes a bit in the polarity that its net carries, and each output is
-# driven in the polarity that its loads expect. Output nets are named after their cell with _out, because
-# a SPEF node of a net named like a cell reads as a pin of that cell.
+# Each component's 16 registers hold the full offset o, and their nets carry n = !o. The clamped value c lies
+# in [-512, 511], so bits 9 to 14 of c equal the sign, and o needs no clamp when bits 9 to 14 all equal the
+# sign. Per component, in the inverted polarity that the loads expect:
+#   equal_i  = XNOR2(n_i, n_15)                 i = 9 to 14
+#   in_range = AND2(AND3(equal_9..11), AND3(equal_12..14))
+#   set_one  = NOR2(in_range, n_15)             out of range and positive: c_i = 1
+#   !c_i     = AO21(n_i, in_range, set_one)     i = 0 to 8
+#   !c_i     = n_15, through one buffer         i = 9 to 14
+#   !c_15    = n_15 as before
+# Output nets are named after their cell with _out, because a SPEF node of a net named like a cell reads as a
+# pin of that cell. LVT cells, like the logic around them.
 proc add_cell {name master pins} {
     set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    if {$inst eq "NULL"} {
+        error "ECO: could not create $name of $master"
+    }
     dict for {pin net} $pins {
         [$inst findITerm $pin] connect $net
     }
@@ -204,85 +219,58 @@ proc add_cell {name master pins} {
         }
     }
     lappend ::clamp_cells $inst
+    dict lappend ::component_cells $::component $inst
     return $output
 }
 
-proc literal {bit true} {
-    if {$::offset_true($bit) == $true} {
-        return $::offset_net($bit)
+# Move each reader to the clamped bit in its own polarity
+proc move_loads {loads inverted true} {
+    foreach load $loads {
+        lassign $load iterm polarity
+        lappend ::reader_nets [$iterm getNet]
+        $iterm disconnect
+        $iterm connect [expr {$polarity ? [{*}$true] : $inverted}]
     }
-    if {![info exists ::inverse($bit)]} {
-        set ::inverse($bit) [add_cell eco_clamp_bit${bit}_inverse INVx2_ASAP7_75t_SL [dict create A $::offset_net($bit)]]
-    }
-    return $::inverse($bit)
-}
-
-proc move_loads {net loads output} {
-    foreach iterm $loads {
-        if {[$iterm isInputSignal] && [lsearch -exact $::clamp_cells [$iterm getInst]] < 0} {
-            $iterm disconnect
-            $iterm connect $output
-        }
-    }
-}
-
-# Drive the sign in both polarities, for the selects and for the upper bits
-proc sign_driver {name true} {
-    set master [expr {$::offset_true(15) == $true ? "BUFx4f_ASAP7_75t_SL" : "INVx3_ASAP7_75t_SL"}]
-    return [add_cell $name $master [dict create A $::offset_net(15)]]
-}
-
-# Reduce bits 9 to 11 and 12 to 14, each group in the polarity that most of its nets carry
-proc group_signal {group kind} {
-    set key $group,$kind
-    if {[info exists ::group_net($key)]} {
-        return $::group_net($key)
-    }
-    set bits [expr {$group == 1 ? {9 10 11} : {12 13 14}}]
-    set true 0
-    foreach bit $bits {
-        incr true $::offset_true($bit)
-    }
-    set true [expr {$true >= 2}]
-    set pins {}
-    foreach pin {A B C} bit $bits {
-        dict set pins $pin [literal $bit $true]
-    }
-    # all, any, not all and none of the bits, from true or from inverted nets
-    set cells [expr {$true ? {all AND3x1 any OR3x1 not_all NAND3x1 none NOR3x1}
-                           : {all NOR3x1 any NAND3x1 not_all OR3x1 none AND3x1}}]
-    set ::group_net($key) [add_cell eco_clamp_${kind}$group [dict get $cells $kind]_ASAP7_75t_SL $pins]
-    return $::group_net($key)
 }
 
 set clamp_cells {}
-for {set bit 0} {$bit < 15} {incr bit} {
-    set loads($bit) [$offset_net($bit) getITerms]
-}
-set select [sign_driver eco_clamp_select 1]
-set select_n [sign_driver eco_clamp_select_n 0]
-foreach bit {9 10 11 12 13 14} {
-    if {![info exists sign_out($offset_true($bit))]} {
-        set sign_out($offset_true($bit)) [sign_driver eco_clamp_sign[expr {$offset_true($bit) ? "" : "_n"}] $offset_true($bit)]
+set reader_nets {}
+set component_cells [dict create]
+foreach component {0 1 2} {
+    set base [expr {16 * $component}]
+    set sign $offset_net([expr {$base + 15}])
+    set prefix eco_clamp_c${component}
+    set sign_buffer [add_cell ${prefix}_sign BUFx4f_ASAP7_75t_L [dict create A $sign]]
+    set equal {}
+    foreach bit {9 10 11 12 13 14} {
+        lappend equal [add_cell ${prefix}_equal$bit XNOR2x1_ASAP7_75t_L \
+            [dict create A $offset_net([expr {$base + $bit}]) B $sign_buffer]]
     }
-    move_loads $offset_net($bit) $loads($bit) $sign_out($offset_true($bit))
-}
-for {set bit 0} {$bit < 9} {incr bit} {
-    set net $offset_net($bit)
-    if {$offset_true($bit)} {
-        set high [add_cell eco_clamp_high$bit NAND3x1_ASAP7_75t_SL \
-            [dict create A $net B [group_signal 1 all] C [group_signal 2 all]]]
-        set low [add_cell eco_clamp_low$bit NOR3x1_ASAP7_75t_SL \
-            [dict create A $net B [group_signal 1 any] C [group_signal 2 any]]]
-    } else {
-        set high [add_cell eco_clamp_high$bit NOR3x1_ASAP7_75t_SL \
-            [dict create A $net B [group_signal 1 not_all] C [group_signal 2 not_all]]]
-        set low [add_cell eco_clamp_low$bit NAND3x1_ASAP7_75t_SL \
-            [dict create A $net B [group_signal 1 none] C [group_signal 2 none]]]
+    set low [add_cell ${prefix}_equal_low AND3x1_ASAP7_75t_L [dict create A [lindex $equal 0] B [lindex $equal 1] C [lindex $equal 2]]]
+    set high [add_cell ${prefix}_equal_high AND3x1_ASAP7_75t_L [dict create A [lindex $equal 3] B [lindex $equal 4] C [lindex $equal 5]]]
+    set in_range [add_cell ${prefix}_in_range AND2x2_ASAP7_75t_L [dict create A $low B $high]]
+    set set_one [add_cell ${prefix}_set_one NOR2x1_ASAP7_75t_L [dict create A $in_range B $sign_buffer]]
+    for {set bit 0} {$bit < 9} {incr bit} {
+        set index [expr {$base + $bit}]
+        set output [add_cell ${prefix}_bit$bit AO21x1_ASAP7_75t_L \
+            [dict create A1 $offset_net($index) A2 $in_range B $set_one]]
+        set placed_near([lindex $::clamp_cells end]) $loads($index)
+        # A reader of the true polarity gets an inverter of the clamped bit, made once
+        move_loads $loads($index) $output [list apply {{name net} {
+            if {[set inst [$::block findInst $name]] ne "NULL"} {
+                return [output_net $inst]
+            }
+            return [add_cell $name INVx1_ASAP7_75t_L [dict create A $net]]
+        }} ${prefix}_bit${bit}_true $output]
     }
-    set output [add_cell eco_clamp_offset$bit AOI22x1_ASAP7_75t_SL \
-        [dict create A1 $select A2 $high B1 $select_n B2 $low]]
-    move_loads $net $loads($bit) $output
+    foreach bit {9 10 11 12 13 14} {
+        move_loads $loads([expr {$base + $bit}]) $sign_buffer [list apply {{name net} {
+            if {[set inst [$::block findInst $name]] ne "NULL"} {
+                return [output_net $inst]
+            }
+            return [add_cell $name INVx2_ASAP7_75t_L [dict create A $net]]
+        }} ${prefix}_sign_true $sign_buffer]
+    }
 }
 puts "ECO: [llength $clamp_cells] clamp cells added"
 foreach inst $clamp_cells {
@@ -295,43 +283,43 @@ foreach inst $clamp_cells {
     puts "ECO clamp cell: [$inst getName] [[$inst getMaster] getName] $pins"
 }
 
-# Place the clamp cells beside the registers' D logic, which the offset_full nets already reach
-# Each bit's gates go to the middle of that bit's old loads, and the shared gates to the middle of all of
-# them, so that only the offset_full nets run the long way, as they did before.
-proc middle {iterms} {
+# Place the clamp cells beside the logic that reads the offset
+# Each bit's AO21 goes to the middle of its register and that bit's loads, and a component's shared gates to
+# the middle of its registers. The legalizer below then moves them to the nearest free sites.
+proc middle {insts} {
     set x 0
     set y 0
-    foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] inst_x inst_y
+    foreach inst $insts {
+        lassign [$inst getLocation] inst_x inst_y
         incr x $inst_x
         incr y $inst_y
     }
-    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+    return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
 }
-set all_loads {}
-for {set bit 0} {$bit < 15} {incr bit} {
-    set old_loads($bit) {}
-    foreach iterm $loads($bit) {
-        if {[$iterm isInputSignal] && [lsearch -exact $clamp_cells [$iterm getInst]] < 0} {
-            lappend old_loads($bit) $iterm
+foreach component {0 1 2} {
+    set registers {}
+    for {set bit 0} {$bit < 16} {incr bit} {
+        lappend registers $register([expr {16 * $component + $bit}])
+    }
+    foreach inst [dict get $component_cells $component] {
+        if {[regexp {_bit(\d+)$} [$inst getName] -> bit]} {
+            set near [list $register([expr {16 * $component + $bit}])]
+            foreach load $placed_near($inst) {
+                lappend near [[lindex $load 0] getInst]
+            }
+            $inst setLocation {*}[middle $near]
+        } else {
+            $inst setLocation {*}[middle $registers]
         }
+        $inst setPlacementStatus PLACED
     }
-    lappend all_loads {*}$old_loads($bit)
-}
-foreach inst $clamp_cells {
-    if {[regexp {^eco_clamp_(high|low|offset)(\d+)$} [$inst getName] -> kind bit]} {
-        $inst setLocation {*}[middle $old_loads($bit)]
-    } else {
-        $inst setLocation {*}[middle $all_loads]
-    }
-    $inst setPlacementStatus PLACED
 }
 source $::env(FLOW_SCRIPTS)/connect.tcl
 
 # Time on sign-off's SPEF, with Steiner estimates for the new and changed nets
 # The resizer stops with EST-0104 on nets edited outside its own commands, so every net is estimated first
-# and the SPEF is then read over the estimates. The offset_full nets have lost their old loads and are
-# estimated again.
+# and the SPEF is then read over the estimates. The offset nets have lost their old loads and are estimated
+# again, as are the clamp's own nets.
 proc time_on_spef {} {
     estimate_parasitics -placement
     read_spef -corner slow $::env(ECO_SPEF_SLOW)
@@ -340,9 +328,17 @@ proc time_on_spef {} {
         est::estimate_parasitic_net [get_nets [$net getName]]
     }
 }
-set edited_nets {}
-for {set bit 0} {$bit < 16} {incr bit} {
-    lappend edited_nets $offset_net($bit)
+set edited_nets [lsort -unique $reader_nets]
+for {set index 0} {$index < 48} {incr index} {
+    lappend edited_nets $offset_net($index)
+}
+set edited_nets [lsort -unique $edited_nets]
+foreach inst $clamp_cells {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend edited_nets [$iterm getNet]
+        }
+    }
 }
 time_on_spef
 
@@ -355,53 +351,7 @@ set_propagated_clock [all_clocks]
 write_sdc $eco_results/6_eco_signoff.sdc
 report_eco "clamp inserted"
 report_checks -path_delay max -scenes slow -through [get_pins eco_clamp_*/*] -format full -digits 1
-
-# Delay the offset registers' clock by a chain of buffers on each of their leaf nets
-# The clamp adds gates to the latest bits of the fit. The registers' own paths out to the apply unit have
-# hundreds of ps to spare, and their leaves are among the earliest of the tree, so the delay moves neither
-# the insertion range nor the skew.
-if {$::env(ECO_SKEW_CELL) ne ""} {
-    foreach index [lsort -integer [array names register]] {
-        set clock [[$register($index) findITerm CLK] getNet]
-        lappend clock_pins([$clock getName]) [$register($index) findITerm CLK]
-    }
-    set leaf 0
-    set clock_buffers {}
-    foreach name [lsort [array names clock_pins]] {
-        set clock [$block findNet $name]
-        set delayed $clock
-        set stage 0
-        foreach master $::env(ECO_SKEW_CELL) {
-            set buffer [odb::dbInst_create $block [$db findMaster $master] eco_clamp_clock${leaf}_$stage]
-            [$buffer findITerm A] connect $delayed
-            set delayed [odb::dbNet_create $block eco_clamp_clock${leaf}_${stage}_out]
-            $delayed setSigType CLOCK
-            [$buffer findITerm Y] connect $delayed
-            lappend clock_buffers $buffer
-            incr stage
-        }
-        set x 0
-        set y 0
-        foreach iterm $clock_pins($name) {
-            $iterm disconnect
-            $iterm connect $delayed
-            lassign [[$iterm getInst] getLocation] register_x register_y
-            incr x $register_x
-            incr y $register_y
-        }
-        foreach buffer $clock_buffers {
-            $buffer setLocation [expr {$x / [llength $clock_pins($name)]}] [expr {$y / [llength $clock_pins($name)]}]
-            $buffer setPlacementStatus PLACED
-            lappend clamp_cells $buffer
-            lappend edited_nets [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]
-        }
-        set clock_buffers {}
-        puts "ECO: eco_clamp_clock${leaf} ($::env(ECO_SKEW_CELL)) delays [llength $clock_pins($name)] offset registers on $name"
-        incr leaf
-    }
-    source $::env(FLOW_SCRIPTS)/connect.tcl
-}
-time_on_spef
+report_checks -path_delay min -scenes fast -through [get_pins eco_clamp_*/*] -format full -digits 1
 
 # Swap the cells of the failing setup paths from LVT to SLVT, and then from x1 to x2
 # A threshold swap keeps the layout, so no wire changes; a larger cell is legalized and its nets are routed
@@ -451,7 +401,7 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 time_on_spef
-report_eco "setup repaired by threshold swaps and clock delay"
+report_eco "setup repaired by threshold swaps"
 report_checks -path_delay max -scenes slow -from [get_cells u_fit.u_solve.offset*DFFE*] -format end -digits 1
 report_checks -path_delay min -scenes fast -to [get_cells u_fit.u_solve.offset*DFFE*] -format end -digits 1
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 1

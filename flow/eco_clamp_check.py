@@ -1,4 +1,13 @@
 # Aloe-LIC offset clamp check on the netlists
+#
+# Reads the release and ECO netlists as written by the flow. In the release netlist each offset register's
+# inverted output net is followed to the pins that read it. A pin stays on the raw value if it belongs to the
+# scan chain (a scan input, or a buffer whose loads are all scan inputs) or to the register's enable
+# feedback: the cells within four levels after the register's output and four levels before its D pin.
+# Inverters and buffers of the feedback are followed to the readers behind them, with their polarity. In the
+# ECO netlist every reader must read the clamped bit in its own polarity, computed from the component's 16
+# register outputs only, and every feedback cell and scan load must keep its release nets. The cells'
+# functions come from the kit's Liberty files.
 
 import glob
 import gzip
@@ -6,7 +15,7 @@ import random
 import re
 import sys
 
-release_netlist, eco_netlist, offset_file, lib_dir = sys.argv[1:5]
+release_netlist, eco_netlist, lib_dir = sys.argv[1:4]
 
 
 def fail(text):
@@ -33,6 +42,8 @@ for path in glob.glob(f"{lib_dir}/asap7sc7p5t_*_[LS]*VT_TT_nldm_*.lib*"):
             match = re.match(r'\s*function\s*:\s*"(.*)"', line)
             if match and cell and pin:
                 functions.setdefault(cell, {})[pin] = match.group(1)
+if not functions:
+    fail(f"no cell function read from {lib_dir}")
 
 
 def python_expression(function):
@@ -45,6 +56,7 @@ def read_netlist(path):
     text = open(path).read()
     cells = {}
     driver = {}
+    loads = {}
     for match in re.finditer(r"^\s*(\w+_ASAP7_75t_\w+)\s+(\S+)\s*\((.*?)\);", text, re.S | re.M):
         master, name, body = match.groups()
         pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
@@ -52,17 +64,98 @@ def read_netlist(path):
         for pin, net in pins.items():
             if pin in functions.get(master, {}):
                 driver[net] = (name, pin)
-    return cells, driver
+            else:
+                loads.setdefault(net, []).append((name, pin))
+    if not cells:
+        fail(f"no cell read from {path}")
+    return cells, driver, loads
 
 
-def cone(netlist, net, stops, depth):
-    cells, driver = netlist
-    inside = set()
+def scan_only(netlist, load):
+    cells, _, loads = netlist
+    master, pins = cells[load[0]]
+    if master.startswith(("SDF", "DFF")):
+        return load[1] == "SI"
+    if not master.startswith(("BUF", "HB")):
+        return False
+    outputs = [net for pin, net in pins.items() if pin in functions[master]]
+    return all(scan_only(netlist, other) for net in outputs for other in loads.get(net, []))
+
+
+def output_of(netlist, name):
+    cells = netlist[0]
+    master, pins = cells[name]
+    outputs = [net for pin, net in pins.items() if pin in functions.get(master, {})]
+    return outputs[0] if len(outputs) == 1 else None
+
+
+def combinational(netlist, name):
+    master = netlist[0][name][0]
+    return not master.startswith(("SDF", "DFF", "ICG", "TAP", "FILL", "DECAP")) and name in netlist[0] and \
+        master in functions
+
+
+def cells_after(netlist, net, depth):
+    found = set()
+    frontier = [net]
+    for _ in range(depth):
+        following = []
+        for net in frontier:
+            for name, pin in netlist[2].get(net, []):
+                if name in found or not combinational(netlist, name):
+                    continue
+                found.add(name)
+                output = output_of(netlist, name)
+                if output:
+                    following.append(output)
+        frontier = following
+    return found
+
+
+def cells_before(netlist, net, depth):
+    found = set()
+    frontier = [net]
+    for _ in range(depth):
+        following = []
+        for net in frontier:
+            if net not in netlist[1]:
+                continue
+            name, _ = netlist[1][net]
+            if name in found or not combinational(netlist, name):
+                continue
+            found.add(name)
+            master, pins = netlist[0][name]
+            following += [n for p, n in pins.items() if p not in functions[master]]
+        frontier = following
+    return found
+
+
+def readers(netlist, net, true, feedback):
+    found = []
+    for load in netlist[2].get(net, []):
+        if scan_only(netlist, load):
+            continue
+        master = netlist[0][load[0]][0]
+        if load[0] in feedback:
+            if master.startswith(("INV", "BUF", "HB")) and output_of(netlist, load[0]):
+                found += readers(netlist, output_of(netlist, load[0]), not true if master.startswith("INV") else true,
+                                 feedback)
+            continue
+        found.append((load, true))
+    return found
+
+
+def cone_leaves(netlist, net, stops):
+    cells, driver, _ = netlist
     leaves = set()
-    frontier = [(net, 0)]
+    frontier = [net]
+    seen = set()
     while frontier:
-        net, level = frontier.pop()
-        if net in stops or net not in driver or level == depth:
+        net = frontier.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net in stops or net not in driver:
             leaves.add(net)
             continue
         name, pin = driver[net]
@@ -70,17 +163,14 @@ def cone(netlist, net, stops, depth):
         if master.startswith(("SDF", "DFF")):
             leaves.add(net)
             continue
-        inside.add(net)
-        for input_pin, input_net in pins.items():
-            if input_pin not in functions[master]:
-                frontier.append((input_net, level + 1))
-    return inside, leaves
+        frontier += [input_net for input_pin, input_net in pins.items() if input_pin not in functions[master]]
+    return leaves
 
 
 def evaluate(netlist, net, values):
     if net in values:
         return values[net]
-    cells, driver = netlist
+    cells, driver, _ = netlist
     name, pin = driver[net]
     master, pins = cells[name]
     code = compiled.setdefault((master, pin), python_expression(functions[master][pin]))
@@ -97,44 +187,61 @@ def clamp(value):
 compiled = {}
 release = read_netlist(release_netlist)
 eco = read_netlist(eco_netlist)
-offset = {}
-for line in open(offset_file):
-    bit, net, true = line.split()
-    offset[int(bit)] = ("\\" + net + " ") if not re.match(r"^[A-Za-z_]\w*$", net) else net, true == "1"
-offset_nets = {net for net, _ in offset.values()}
-print(f"ECO check: {len(functions)} cells read from Liberty, offset_full on {len(offset_nets)} nets")
-if len(offset_nets) != 16:
-    fail("expected 16 offset_full nets")
 
-# Compare every offset register's D with the release netlist fed the clamped value
-samples = [0x0000, 0x01FF, 0x0200, 0x7FFF, 0x8000, 0xFE00, 0xFDFF, 0xFFFF, 0x01FE, 0xFE01, 0x4000, 0xBFFF]
+# Offset values: every combination of bits 8 to 15 with eight patterns of the low bits
 generator = random.Random(1)
-samples += [generator.randrange(0x10000) for _ in range(40)]
+low_patterns = [0x00, 0xFF, 0x55, 0xAA, 0x01, 0x80] + [generator.randrange(0x100) for _ in range(2)]
+samples = [(high << 8) | low for high in range(256) for low in low_patterns]
+
+functional = 0
+kept = 0
 checked = 0
-for index in range(48):
-    flop = f"\\u_fit.u_solve.offset[{index}]$_DFFE_PP_"
-    if flop not in release[0] or flop not in eco[0]:
-        fail(f"no register {flop}")
-    d_release = release[0][flop][1]["D"]
-    d_eco = eco[0][flop][1]["D"]
-    _, leaves = cone(release, d_release, offset_nets, 4)
-    others = sorted(leaves - offset_nets)
-    _, eco_leaves = cone(eco, d_eco, offset_nets | set(others), 8)
-    if not eco_leaves <= offset_nets | set(others):
-        fail(f"{flop} D reaches {sorted(eco_leaves - offset_nets - set(others))[:5]} in the ECO netlist")
-    if len(others) > 10:
-        fail(f"{flop} D cone has {len(others)} side inputs")
-    for pattern in range(1 << len(others)):
-        side = {net: bool((pattern >> shift) & 1) for shift, net in enumerate(others)}
-        for value in samples:
-            clamped = clamp(value)
-            release_values = dict(side)
-            eco_values = dict(side)
-            for bit, (net, true) in offset.items():
-                release_values[net] = bool((clamped >> bit) & 1) == true
-                eco_values[net] = bool((value >> bit) & 1) == true
-            if evaluate(release, d_release, release_values) != evaluate(eco, d_eco, eco_values):
-                fail(f"{flop} D differs for offset_full 0x{value:04x} with {side}")
-            checked += 1
-print(f"ECO check: 48 registers, {checked} cases, every D equals the release netlist fed the clamped offset")
+for component in range(3):
+    outputs = {}
+    plan = {}
+    for bit in range(16):
+        flop = f"\\u_fit.u_solve.offset[{16 * component + bit}]$_DFFE_PP_"
+        for netlist, label in ((release, "release"), (eco, "ECO")):
+            if flop not in netlist[0] or "QN" not in netlist[0][flop][1] or "D" not in netlist[0][flop][1]:
+                fail(f"no register {flop} with an inverted output and a D pin in the {label} netlist")
+        if release[0][flop][1]["QN"] != eco[0][flop][1]["QN"]:
+            fail(f"{flop} drives another net in the ECO netlist")
+        raw = release[0][flop][1]["QN"]
+        outputs[bit] = raw
+        feedback = cells_after(release, raw, 4) & cells_before(release, release[0][flop][1]["D"], 4)
+        for name in feedback:
+            if name not in eco[0] or eco[0][name] != release[0][name]:
+                fail(f"feedback cell {name} of {flop} changed in the ECO netlist")
+            kept += 1
+        for load in release[2].get(raw, []):
+            if scan_only(release, load):
+                if load[0] not in eco[0] or eco[0][load[0]][1].get(load[1]) != raw:
+                    fail(f"scan load {load[0]}/{load[1]} of {raw} was moved")
+                kept += 1
+        plan[bit] = readers(release, raw, False, feedback)
+        if not plan[bit]:
+            fail(f"{flop} has no reader in the release netlist")
+    stops = set(outputs.values())
+    for bit in range(16):
+        for load, true in plan[bit]:
+            if load[0] not in eco[0] or load[1] not in eco[0][load[0]][1]:
+                fail(f"reader {load[0]}/{load[1]} is missing from the ECO netlist")
+            net = eco[0][load[0]][1][load[1]]
+            functional += 1
+            leaves = cone_leaves(eco, net, stops)
+            if not leaves <= stops:
+                fail(f"{load[0]}/{load[1]} reads {sorted(leaves - stops)[:5]} besides the offset registers")
+            for value in samples:
+                values = {outputs[b]: not ((value >> b) & 1) for b in range(16)}
+                expected = bool((clamp(value) >> bit) & 1) == true
+                if evaluate(eco, net, values) != expected:
+                    fail(f"{load[0]}/{load[1]} reads {int(not expected)} for offset 0x{value:04x}, bit {bit},"
+                         f" component {component}")
+                checked += 1
+if functional == 0:
+    fail("no functional load found")
+print(f"ECO check: {len(functions)} cells read from Liberty; {functional} readers of the 48 offset registers,"
+      f" {kept} feedback cells and scan loads")
+print(f"ECO check: {checked} cases, every reader reads the clamped offset bit in its polarity, every feedback cell"
+      f" and scan load is unchanged")
 print("ECO check PASS")

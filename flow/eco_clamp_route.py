@@ -100,7 +100,10 @@ def crop(placed, nets_file, cropped):
             odb.dbInst.destroy(inst)
     say(f"{kept} cells kept")
 
-    # Hold every other net as a special net with its shapes in the windows
+    # Hold every other net's shapes in the windows as routing blockages, and take the net out
+    # Held as special nets, their shapes did not stop the router: it put vias of the changed nets onto them
+    # without reporting a short. A blockage is a fixed shape that the router keeps its spacing from. The held
+    # nets' pins on the kept cells are then unconnected, and the router treats them as obstacles too.
     changed = set(names)
     for name in names:
         if block.findNet(name).getWire() is not None:
@@ -110,27 +113,25 @@ def crop(placed, nets_file, cropped):
     for net in list(block.getNets()):
         if net.getName() in changed or net.isSpecial():
             continue
-        net.clearGuides()
         wire = net.getWire()
-        swire = None
         if wire is not None:
             for owner, x, y, shape in path_shapes(wire):
                 if not in_window(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()):
                     continue
-                if swire is None:
-                    swire = odb.dbSWire.create(net, "ROUTED")
                 if x is None:
-                    odb.dbSBox.create(swire, owner, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), "NONE")
+                    odb.dbObstruction_create(block, owner, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+                    shapes += 1
                 else:
-                    odb.dbSBox.create(swire, owner, x, y, "NONE")
-                shapes += 1
-            odb.dbWire.destroy(wire)
-        if swire is None and not net.getITerms() and not net.getBTerms():
-            odb.dbNet.destroy(net)
-            continue
-        net.setSpecial()
+                    for box in owner.getBoxes():
+                        layer = box.getTechLayer()
+                        if layer is None:
+                            continue
+                        odb.dbObstruction_create(block, layer, x + box.xMin(), y + box.yMin(), x + box.xMax(),
+                                                 y + box.yMax())
+                        shapes += 1
+        odb.dbNet.destroy(net)
         held += 1
-    say(f"{held} nets held as special nets with {shapes} shapes")
+    say(f"{held} nets taken out, their wiring in the windows held as {shapes} blockages")
     design.evalTclString(f"write_def {cropped}")
     say(f"wrote {cropped}")
 
@@ -148,32 +149,43 @@ def copy_wire(source, net):
 def splice(placed, nets_file, routed_copy, drc_report, routed):
     names = read_names(nets_file)
 
-    # Give the nets whose held wiring the router could not clear back to the router, with their wires taken up
-    held = set()
-    violations = 0
+    # Give the nets whose held wiring lies at a violation back to the router, with their wires taken up
+    # The held wiring is a blockage in the copy, so the report names no held net: the nets are found in the
+    # full block, as every net outside the list with a wire shape within 0.5 um of a violation's box.
+    boxes = []
     if os.path.exists(drc_report):
         for line in open(drc_report):
-            if line.startswith("violation type"):
-                violations += 1
-            match = re.match(r"\s*srcs:(.*)", line)
+            match = re.match(r"\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", line)
             if match:
-                for name in re.findall(r"net:(\S+)", match.group(1)):
-                    if name not in names:
-                        held.add(name)
-    say(f"{violations} violations left by the router")
-    if held:
-        with open(nets_file, "a") as nets:
-            nets.write("\n" + "\n".join(sorted(held)) + "\n")
-        fail(f"held nets {', '.join(sorted(held))} are in violations, route them again", 3)
-    if violations:
-        fail(f"{violations} violations between the routed nets")
+                boxes.append([float(value) for value in match.groups()])
+    say(f"{len(boxes)} violations left by the router")
+    full = odb.dbDatabase.create()
+    odb.read_db(full, placed)
+    block = full.getChip().getBlock()
+    if boxes:
+        unit = block.getDbUnitsPerMicron()
+        reach = round(0.5 * unit)
+        near = [(round(x1 * unit) - reach, round(y1 * unit) - reach, round(x2 * unit) + reach, round(y2 * unit) + reach)
+                for x1, y1, x2, y2 in boxes]
+        given = set()
+        changed = set(names)
+        for net in block.getNets():
+            if net.getName() in changed or net.isSpecial() or net.getWire() is None:
+                continue
+            for owner, x, y, shape in path_shapes(net.getWire()):
+                if any(shape.xMin() <= a2 and a1 <= shape.xMax() and shape.yMin() <= b2 and b1 <= shape.yMax()
+                       for a1, b1, a2, b2 in near):
+                    given.add(net.getName())
+                    break
+        if given:
+            with open(nets_file, "a") as nets:
+                nets.write("\n" + "\n".join(sorted(given)) + "\n")
+            fail(f"held nets {', '.join(sorted(given))} lie at the violations, route them again", 3)
+        fail(f"{len(boxes)} violations between the routed nets, with no held net beside them")
 
     copy = odb.dbDatabase.create()
     odb.read_db(copy, routed_copy)
     copy_block = copy.getChip().getBlock()
-    full = odb.dbDatabase.create()
-    odb.read_db(full, placed)
-    block = full.getChip().getBlock()
     if len(copy_block.getVias()) != len(block.getVias()):
         fail(f"the router added {len(copy_block.getVias()) - len(block.getVias())} vias of its own to the copy")
     unrouted = [name for name in names if copy_block.findNet(name) is None or copy_block.findNet(name).getWire() is None]

@@ -50,9 +50,9 @@ ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 ECO_EXTRACTION = $(abspath $(FLOW_DIR)/../build/signoff/$(FLOW_VARIANT)_extraction)
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/aloe_lic/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_WORK)/reports/asap7/aloe_lic/$(ECO_VARIANT)
-ECO_MARGINS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=2 ECO_PORT_HOLD_MARGIN=20 ECO_SKEW_CELL='BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L'
+ECO_MARGINS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=2 ECO_PORT_HOLD_MARGIN=20
 ECO_ROUTE = ECO_THREADS=$(ECO_THREADS) ECO_ROUTE_ITERATIONS=10 ECO_WINDOW_MARGIN=5
-ECO_THREADS ?= 8
+ECO_THREADS ?= 14
 
 eco-extraction:
 	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(FLOW_VARIANT) --out $(ECO_EXTRACTION) -j $(JOBS)
@@ -81,7 +81,7 @@ eco: eco-extraction
 	cd $(ECO_RESULTS) && for file in ../$(FLOW_VARIANT)/[1-5]_*; do ln -sfn $$file .; done
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	python3 $(FLOW_DIR)/eco_clamp_check.py $(FLOW_WORK)/results/asap7/aloe_lic/$(FLOW_VARIANT)/6_final.v \
-		$(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_eco_offset_nets.txt $(FLOW_HOME)/platforms/asap7/lib/NLDM
+		$(ECO_RESULTS)/6_final.v $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Run the ECO again only when the routed database, the scripts or the margins change
 ECO_KEY_FILES = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)/final.stamp $(FLOW_DIR)/eco_clamp.tcl $(FLOW_DIR)/eco_clamp_route.py \

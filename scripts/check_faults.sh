@@ -49,8 +49,9 @@ expect() {
 # Drop the reset of the output FIFOs' read pointer
 rm -rf "$work/four_state_rtl"
 mkdir -p "$work/four_state_rtl"
-echo "faults: four_state, patching a copy of rtl"
-if cp -r rtl "$work/four_state_rtl/" && patch -s -p1 -d "$work/four_state_rtl" < scripts/faults/four_state_reset.patch; then
+source_rtl=${FOUR_STATE_RTL:-rtl}
+echo "faults: four_state, patching a copy of $source_rtl"
+if cp -r "$source_rtl" "$work/four_state_rtl/rtl" && patch -s -p1 -d "$work/four_state_rtl" < scripts/faults/four_state_reset.patch; then
     expect four_state check-four-state "cycles have an unknown control output" FOUR_STATE_RTL="$work/four_state_rtl/rtl"
 else
     echo "FAULT four_state MISSED: the patch does not apply"

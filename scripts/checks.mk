@@ -5,6 +5,14 @@ export CHECKS_BUILD ?= $(abspath $(CHECKS_DIR)/../build/checks)
 FLOW_VARIANT ?= base
 export FLOW_RESULTS ?= build/flow/results/asap7/aloe_lic/$(FLOW_VARIANT)
 
+# The release 1.1 ECO's own checks read the patched RTL and its cases
+ifeq ($(ECO),1)
+export FOUR_STATE_RTL ?= build/eco/src/rtl
+export FOUR_STATE_CASE ?= build/eco/src/tests/cases/reset
+export CLOSURE_SIGNOFF_REPORT ?= build/signoff/aloe_lic_eco/report.json
+export CHECK_SIGNOFF_DIR ?= build/signoff/aloe_lic_eco
+endif
+
 OWN_CHECKS := check-four-state check-scan-shift check-vt-mix check-utilization check-clock-tree check-closure-report
 
 .PHONY: own-checks check-faults check-closure-nets $(OWN_CHECKS)

@@ -18,6 +18,8 @@ foreach inst [$block getInsts] {
         set unit tap
     } elseif {[regexp {^(FILLER|DECAP)} [$master getName]]} {
         continue
+    } elseif {[string match eco_clamp_* [$inst getName]]} {
+        set unit eco_clamp
     } elseif {![regexp {^(u_[a-z_]+)} [$inst getName] -> unit]} {
         set unit other
     }

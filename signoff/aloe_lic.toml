@@ -1,6 +1,6 @@
 # Aloe-LIC sign-off configuration
 
-include = "signoff/aloe_lic.limits.toml"
+include = ["signoff/aloe_lic.limits.toml", "signoff/aloe_lic_common.toml"]
 design = "design.json"
 patience = 4
 
@@ -12,53 +12,6 @@ variant = "base"
 synth = "build/flow/results/asap7/aloe_lic/$variant/1_synth.v"
 odb = "build/flow/results/asap7/aloe_lic/$variant/6_final.odb"
 gds = "build/flow/results/asap7/aloe_lic/$variant/6_final.gds"
-
-# Functional mode at 1.0 GHz
-[[mode]]
-name = "func"
-sdc = ["constraints/aloe_lic_func.sdc"]
-
-# Scan shift at 200 MHz
-[[mode]]
-name = "shift"
-sdc = ["constraints/aloe_lic_shift.sdc"]
-
-# Window banks, with the project's own model
-[[macro]]
-name = "fakeram_256x64"
-model = ["rtl/macro_models/fakeram_256x64.sv"]
-
-# Template slots, with the project's own model
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["rtl/macro_models/fakeregfile_128x64.sv"]
-
-# Scan chains stitched after placement
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and chained by the flow after global placement; scan_out is tied low in the RTL"
-
-# Reset input
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_reset_ctrl.u_sync.meta"]
-modes = ["func"]
-reason = "rst_n is asynchronous at the pin and reaches only the two-stage synchroniser in reset_ctrl, whose output feeds the registered reset copies"
-
-# Scan ports in functional mode, at the shift mode's budget
-[[timing.port]]
-name = ["scan_*"]
-modes = ["func"]
-input_pct = [0, 20]
-output_pct = [0, 20]
-
-# Block rate with neighbor packets held to the latest start that meets the deadline
-[[goal]]
-figure = "bench_deadline_cycles_per_block"
-max = 256
 
 # Faults in the project's own checks
 # Each build writes over the input that the check reads by default, which is safe only in the copy that the
