@@ -51,9 +51,13 @@ RELEASE ?= 0
 ECO_CONFIG := signoff/aloe_lic_eco.toml
 SIGNOFF_VARIANT = $(if $(filter 1,$(ECO)),$(FLOW_VARIANT)_eco,$(FLOW_VARIANT))
 SIGNOFF_ON = FLOW_VARIANT=$(SIGNOFF_VARIANT) FLOW_RESULTS=build/flow/results/asap7/aloe_lic/$(SIGNOFF_VARIANT)
-BASE_RUN = signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT)
-SIGNOFF_RUN = $(if $(filter 1,$(ECO)),signoff run $(ECO_CONFIG) -D release=$(FLOW_VARIANT),signoff run $(SIGNOFF_CONFIG)) \
-	-D variant=$(SIGNOFF_VARIANT)
+# Sign-off runs its faults' commands in copies of the project. They must not inherit this make's variables or
+# the checks' exported settings, which name the real build folder and, with ECO=1, the patched sources.
+SIGNOFF_ENV = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u CHECKS_BUILD -u FLOW_RESULTS -u FOUR_STATE_RTL \
+	-u FOUR_STATE_CASE -u CLOSURE_SIGNOFF_REPORT -u CHECK_SIGNOFF_DIR
+BASE_RUN = $(SIGNOFF_ENV) signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT)
+SIGNOFF_RUN = $(SIGNOFF_ENV) $(if $(filter 1,$(ECO)),signoff run $(ECO_CONFIG) -D release=$(FLOW_VARIANT),signoff run \
+	$(SIGNOFF_CONFIG)) -D variant=$(SIGNOFF_VARIANT)
 
 signoff: final
 	status=0; mkdir -p build/signoff; \

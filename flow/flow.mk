@@ -55,7 +55,7 @@ ECO_ROUTE = ECO_THREADS=$(ECO_THREADS) ECO_ROUTE_ITERATIONS=10 ECO_WINDOW_MARGIN
 ECO_THREADS ?= 14
 
 eco-extraction:
-	signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(FLOW_VARIANT) --out $(ECO_EXTRACTION) -j $(JOBS)
+	$(SIGNOFF_ENV) signoff run $(SIGNOFF_CONFIG) --only parasitics -D variant=$(FLOW_VARIANT) --out $(ECO_EXTRACTION) -j $(JOBS)
 
 eco: eco-extraction
 	$(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) ECO_RESULTS=$(ECO_RESULTS) $(ECO_MARGINS) \
