@@ -53,8 +53,9 @@ SIGNOFF_VARIANT = $(if $(filter 1,$(ECO)),$(FLOW_VARIANT)_eco,$(FLOW_VARIANT))
 SIGNOFF_ON = FLOW_VARIANT=$(SIGNOFF_VARIANT) FLOW_RESULTS=build/flow/results/asap7/aloe_lic/$(SIGNOFF_VARIANT)
 # Sign-off runs its faults' commands in copies of the project. They must not inherit this make's variables or
 # the checks' exported settings, which name the real build folder and, with ECO=1, the patched sources.
+# Make puts the command line's variables (ECO=1 among them) into the environment as well.
 SIGNOFF_ENV = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u CHECKS_BUILD -u FLOW_RESULTS -u FOUR_STATE_RTL \
-	-u FOUR_STATE_CASE -u CLOSURE_SIGNOFF_REPORT -u CHECK_SIGNOFF_DIR
+	-u FOUR_STATE_CASE -u CLOSURE_SIGNOFF_REPORT -u CHECK_SIGNOFF_DIR -u ECO -u RECORD -u RELEASE -u JOBS -u FLOW_VARIANT
 BASE_RUN = $(SIGNOFF_ENV) signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT)
 SIGNOFF_RUN = $(SIGNOFF_ENV) $(if $(filter 1,$(ECO)),signoff run $(ECO_CONFIG) -D release=$(FLOW_VARIANT),signoff run \
 	$(SIGNOFF_CONFIG)) -D variant=$(SIGNOFF_VARIANT)

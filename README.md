@@ -162,16 +162,17 @@ Other targets:
 | `make bench` | Runs the fourteen testbench runs under `signoff` |
 | `make function` | Runs the testbench, coverage and mutants under `signoff` (the goals need the layout's die area, so the whole run judges them) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | Runs the flow to that stage in `build/flow`; a stage runs again only when the content of its inputs changes |
-| `make signoff` | Runs the flow to GDS, `signoff run`, the project's own checks, their faults, the views, the views reader and its faults; fails at the end if any step failed. `RECORD=1` records the sign-off run's figures, `RELEASE=1` adds a `--release` run in `build/signoff/release`, and `ECO=1` runs the ECO stage first and judges its database |
-| `make eco` | Release 1.1, in progress: extracts the routed database with sign-off's parasitics step, adds the offset clamp and its repairs on that SPEF, and routes the changed nets on a cropped copy (variant `base_eco`) |
-| `make eco-sources`, `eco-model`, `eco-bench`, `eco-mutant`, `eco-synth` | Apply the patches of `eco/` to a copy under `build/eco/src`, test the patched model and cases, run the bench on the patched RTL (or on `ECO_NETLIST`), kill the clamp mutants, and synthesize the patched RTL (variant `eco_rtl`) |
+| `make signoff` | Runs the flow to GDS, `signoff run`, the project's own checks, their faults, the views, the views reader and its faults; fails at the end if any step failed. `RECORD=1` records the sign-off run's figures, `RELEASE=1` adds a `--release` run in `build/signoff/release`. `ECO=1` (release 1.1) also signs off release 1.0's configuration on its own database (and with `--release` if `RELEASE=1`), runs the ECO stage, the patched RTL's synthesis and the ECO's design description, and then judges the ECO's database with `signoff/aloe_lic_eco.toml` |
+| `make eco-stage` | Release 1.1: runs `make eco` when the routed database, the ECO scripts or their settings changed, and keeps its result otherwise |
+| `make eco` | Extracts the routed release database with sign-off's parasitics step, adds the offset clamp and the port hold buffers on that SPEF, routes the changed nets on a cropped copy, writes the GDS (variant `base_eco`) and checks the clamp on the netlists |
+| `make eco-sources`, `eco-model`, `eco-design`, `eco-bench`, `eco-mutant`, `eco-synth` | Apply the patches of `eco/` to a copy under `build/eco/src`, test the patched model and cases, write the ECO's design description (`build/eco/design.json`), run the bench on the patched RTL (or on `ECO_NETLIST`), kill the clamp mutants, and synthesize the patched RTL (variant `eco_rtl`) |
 | `make own-checks` | Runs the project's own checks on the final database |
 | `make check-faults` | Plants one fault for each own check and expects each check to fail |
 | `make views` | Writes the hand-off views into `build/views/`: GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF, the clock arrival view, and the SDC of both modes |
 | `make check-views-read` | Reads the views in `build/views/` as the top does: LEF pins, supply straps and obstructions, the timing models' port arcs against the budgets at the clock arrival view's mean, and the SDC files; and compares the clock table of the integration notes with the clock arrival view |
 | `make check-views-faults` | Runs the views reader on a clock arrival view without its FF row and on one whose FF mean is too early, and expects both to fail |
 | `make doc-clock-table RUN_NAME=...` | Regenerates the clock table of the integration notes from `build/views/aloe_lic_clock.csv` |
-| `make picture` | Draws the final layout by unit and its routing from the GDS into `runs/` |
+| `make picture` | Draws the final layout by unit and its routing from the GDS into `runs/` (`ECO=1 FLOW_VARIANT=base_eco`: the ECO's, with the clamp cells in magenta) |
 
 `FLOW_VARIANT` selects the flow variant (default `base`) for the flow, the
 checks and `signoff run` (`-D variant=...`). `build/` holds every generated file
@@ -188,6 +189,7 @@ and is never committed.
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | Flow settings, hook scripts and the stage runner |
 | `scripts/` | The project's own checks, their faults and the view writers |
-| `signoff/` | Sign-off configuration, locked limits and open items |
+| `signoff/` | Sign-off configurations (release 1.0 and the release 1.1 ECO, with their shared settings), locked limits and open items |
+| `eco/` | Release 1.1: the RTL, model, case and bench patches, their mutants, and the scripts that test and synthesize the patched copy |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Run table, run records, sign-off figures and the layout picture |
