@@ -544,5 +544,10 @@ foreach net $touched {
 set list [open $eco_results/6_eco_nets.txt w]
 puts $list [join $names \n]
 close $list
+set list [open $eco_results/6_eco_cells.txt w]
+foreach inst $changed_cells {
+    puts $list [$inst getName]
+}
+close $list
 puts "ECO: [llength $names] nets to route: [join $names {, }]"
 write_db $eco_results/6_eco_placed.odb

@@ -61,6 +61,37 @@ def crop(placed, nets_file, cropped):
             fail(f"no net {name}")
     say(f"{len(names)} nets to route")
 
+    # Give the router every net whose wiring on M1 to M2 crosses a new or changed cell
+    # Over a new cell's pins such wiring was not seen as a blockage: the router put the cell's access vias onto
+    # it without reporting a short. Routed again, those nets keep clear of the new pins.
+    cells_file = os.path.join(os.path.dirname(nets_file), "6_eco_cells.txt")
+    cell_boxes = []
+    for name in read_names(cells_file):
+        inst = block.findInst(name)
+        if inst is None:
+            fail(f"no cell {name}")
+        box = inst.getBBox()
+        cell_boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    crossing = set()
+    for net in block.getNets():
+        if net.getName() in names or net.isSpecial() or net.getWire() is None:
+            continue
+        for owner, x, y, shape in path_shapes(net.getWire()):
+            layer = owner if x is None else None
+            if x is None and layer.getName() not in ("M1", "M2"):
+                continue
+            if x is not None and not owner.getName().startswith(("VIA12", "VIA23")):
+                continue
+            if any(shape.xMin() < x2 and x1 < shape.xMax() and shape.yMin() < y2 and y1 < shape.yMax()
+                   for x1, y1, x2, y2 in cell_boxes):
+                crossing.add(net.getName())
+                break
+    if crossing:
+        with open(nets_file, "a") as nets:
+            nets.write("\n" + "\n".join(sorted(crossing)) + "\n")
+        names = read_names(nets_file)
+    say(f"{len(crossing)} nets crossing the {len(cell_boxes)} new or changed cells on M1 and M2 are routed again too")
+
     # Set a window around each changed net's pins
     margin = round(float(os.environ.get("ECO_WINDOW_MARGIN", "5")) * block.getDbUnitsPerMicron())
     size = 10000

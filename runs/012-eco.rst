@@ -1,6 +1,6 @@
-==============================================================
+===============================================================
 Run 012: release 1.1, the offset clamp as an ECO on release 1.0
-==============================================================
+===============================================================
 
 Run 012 makes release 1.1: the LIC offset of every component is clamped to
 -512 to 511 (Aloe-LIC specification, Fit arithmetic, step 4), as a scripted
@@ -14,7 +14,7 @@ a 15-core machine with 47 GB, in these steps:
    the patched RTL's synthesis and on the ECO's netlist) ran on the patches in
    ``eco/``.
 3. ``make eco-stage`` ran the ECO on the routed database (three tries, below;
-   the third is the result).
+   the third, variant ``base_eco``, is the one signed off here).
 4. ``make signoff ECO=1 RECORD=1 RELEASE=1 JOBS=8`` (commit af151b1, in the
    same checkout, with the flow and ECO stages already built and kept by their
    content keys) signed off release 1.0's configuration on its own database,
@@ -146,7 +146,11 @@ What failed on the way
 - With blockages, the first pass ended with 10 violations (two shorts against
   blockages and end-of-line spacing between ``in_range`` and ``set_one`` at
   two AO21 pins); the second pass, with the nearby held nets given back, was
-  clean.
+  clean in the router's view. Sign-off still found the same 4 shorts and 9
+  spacing violations (below): the router put access vias of new cells onto
+  held M2 wiring that crosses them (``_005301_``'s VIA23 at 97.713, 97.389 um
+  lies on a blockage from ``net9018``'s M2 wire), and it keeps only plain
+  spacing from blockages, not the corner and end-of-line rules.
 - The earlier clamp ahead of the registers (before this run) missed setup at
   SS by 44.2 ps.
 - The first ``make signoff ECO=1`` call of this run failed the release
@@ -162,4 +166,70 @@ What failed on the way
 Sign-off
 ========
 
-SIGNOFF_RESULTS
+Release 1.0's configuration on its own database, in the call (plain run and
+``--release`` run)::
+
+    SIGNOFF FAIL aloe_lic (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels
+
+Its ``faults`` check failed on ``four_state_reset``: the fault copies
+inherited the call's ``ECO=1``, so the four-state check read the patched RTL
+instead of the faulted one. Commit 2452da6 starts sign-off without the command
+line's variables; ``signoff run signoff/aloe_lic.toml -D variant=base --only
+faults`` then gave ``PASS faults 7 of 7``. Its figures equal run 011's
+(``record`` 18 of 18 within the bars; every figure of the line is the same).
+
+The ECO's configuration, record run::
+
+    SIGNOFF FAIL aloe_lic_eco (not signed off): 28 passed; failed: routing, lvs; not applicable: antenna, rebuilt, levels, record
+
+    bench_cycles_per_block=229 bench_dependent_cycles_per_block=388 bench_deadline_cycles_per_block=229
+    synth_cells=81786 die_area_um2=30485 core_area_um2=28665 cell_area_um2=12183 wire_length_um=4.4829e+05
+    power_mw=69.758 period_ns=1 setup_slack_ns=0.01967 hold_slack_ns=0.011943 timed_endpoints=40796
+    exceptions=6 excepted_endpoints=4 max_delays_ns=1
+
+- Passing: ``equiv`` (6 of 6, the ECO netlist against ``eco_rtl/1_synth.v``),
+  ``rtl`` (against the patched RTL), ``frozen`` (ports, pins, pin order,
+  outline, clock tree, placement: 0 changes), ``goals`` (``cells_added`` 205,
+  ``nets_rerouted`` 459 against 468), ``bench`` and ``gatesim`` (12 runs each,
+  the clamp run among them, on the synthesis and the final netlist), ``slack``,
+  ``drc`` (66 windows), ``faults`` (7 of 7) and the rest.
+- ``routing`` failed: Short/M2 4, Corner_Spacing/M4 2, Lef58EolKeepOut/M2 3,
+  Lef58EolKeepOut/M3 3, Lef58SpacingEndOfLine/M3 1, all within about 3 um of
+  the clamp cells except one at 126.8, 79.3 um (a hold buffer's net).
+- ``lvs`` failed on the same 4 shorts: ``_005301_`` to ``net9018``,
+  ``_005302_`` to ``net16221``, ``_005300_`` to ``_043863_``, ``_002009_`` to
+  ``eco_clamp_c0_sign_out``.
+
+Timing against release 1.0 (sign-off, ``func``):
+
+==================================  ===========  ==========================
+Figure (sign-off, ``func``)         Release 1.0  ECO
+==================================  ===========  ==========================
+Setup, SS                           +32.6 ps     +19.7 ps (``win_data[7]``)
+Setup, TT                           +136.7 ps    +136.8 ps
+Setup, FF                           +183.5 ps    +183.2 ps
+Hold, SS                            +30.3 ps     +42.7 ps
+Hold, TT                            +15.4 ps     +25.2 ps
+Hold, FF                            +5.8 ps      +11.9 ps
+Worst hold from an input port, FF   +5.8 ps      +21.4 ps
+==================================  ===========  ==========================
+
+The port figures come from ``flow/eco_timing.tcl`` at FF on sign-off's FF
+SPEF of each database (``runs/012-port-hold.txt``). The worst hold at FF is
+now a register path to a window bank's address (+11.9 ps), which the ECO did
+not touch.
+
+The own checks on the ECO database, in the call: four-state (on the patched
+RTL), scan shift, Vt mix, utilization and clock tree passed; the closure report
+failed with 4 misses, sign-off FAIL and LVS among them, and found no starting
+utilization figure in the ECO's sign-off report (``runs/012-closure-report.rst``,
+generated by ``make check-closure-report`` and copied here, since
+``doc/closure_report.rst`` stays release 1.0.1's). VIEWS_RESULTS
+
+
+Next try
+========
+
+Variant ``base_eco2`` (``make eco ECO_VARIANT=base_eco2``, this commit's
+scripts) also routes again the 243 held nets whose M1 or M2 wiring crosses a
+new or changed cell. ECO2_RESULTS

@@ -19,6 +19,7 @@ Run    Commit    Stage reached     WNS         TNS        Hold      Overflow    
 009    c4502a1   release           +32.6       0          +5.8      0           clean      17,049  ``009-release.rst``
 010    c7127ed   release           +32.6       0          +5.8      0           clean      17,049  ``010-release.rst``
 011    abb030f   release           +32.6       0          +5.8      0           clean      17,049  ``011-release.rst``
+012    2452da6   ECO sign-off      +19.7       0          +11.9     0           4 shorts   17,069  ``012-eco.rst``
 =====  ========  ================  ==========  =========  ========  ==========  =========  ======  ======================================
 
 Run 002 includes the extra 60 ps of pre-tree setup uncertainty. Runs 003 to 005 give
@@ -38,3 +39,7 @@ the clock arrival view, and gives a database byte-identical to run 009's.
 Run 011 builds the same RTL and flow from a fresh clone of abb030f in one
 ``make signoff RECORD=1 RELEASE=1`` call, which ended with status 0, and gives a
 database and sign-off figures equal to runs 009 and 010.
+Run 012 rebuilds release 1.0's database (sign-off figures equal to run 011's) and applies the
+release 1.1 offset clamp as an ECO on it; its DRC column gives sign-off's
+``routing`` and ``lvs`` shorts, with 9 spacing violations besides, so release
+1.1 is not signed off.

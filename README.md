@@ -14,7 +14,28 @@ byte-identical: window banks at the upper left (dark), template RAMs at the
 right edge, search lanes (blue), fit (orange), apply (green) and the window
 loader (red). `runs/aloe_lic_routed.png` shows its routing, drawn from the GDS.
 
-**Status: release 1.0.1, signed off (SIGNOFF PASS), commit abb030f.** Run 011
+**Status: release 1.1 (the LIC offset clamp as an ECO on release 1.0's routed
+database) is built but not signed off; release 1.0.1 stays signed off.** Run 012
+(record `runs/012-eco.rst`, commits bd6ae27 to this one) rebuilt release 1.0's
+database in this checkout, applied the ECO (`make eco-stage`) and ran
+`make signoff ECO=1 RECORD=1 RELEASE=1 JOBS=8`. The ECO's configuration
+(`signoff/aloe_lic_eco.toml`) gave
+
+    SIGNOFF FAIL aloe_lic_eco (not signed off): 28 passed; failed: routing, lvs; not applicable: antenna, rebuilt, levels, record
+
+`equiv` proves the ECO's netlist against the patched RTL's synthesis, `rtl`
+against the patched RTL, `frozen` keeps ports, pins, pin order, outline, clock
+tree and placement, and the goals on `cells_added` (205) and `nets_rerouted`
+pass. Setup is met at +19.7 ps (SS), hold at +11.9 ps (FF), and the worst hold
+at an input port at FF rose from +5.8 to +21.4 ps. What fails is the ECO route:
+4 shorts and 9 spacing violations between the rerouted nets and the wiring that
+the route held, around the clamp cells. In the same call the release 1.0
+configuration passed 29 checks on its own database and failed only `faults`,
+because the fault copies inherited the call's `ECO=1`; with that fixed, its
+faults passed 7 of 7 in a run of their own. The one-call build of release 1.1
+from a fresh clone was not run. See the open list.
+
+**Release 1.0.1: signed off (SIGNOFF PASS), commit abb030f.** Run 011
 is the release build (record `runs/011-release.rst`). A fresh clone of commit
 abb030f with an empty `build/` and the locked limits beside it ran
 `make signoff RECORD=1 RELEASE=1 JOBS=10` once, from synthesis to GDS, sign-off,
@@ -80,38 +101,37 @@ arrival view, their reader (`make check-views-read`), and sign-off and
 release 1.0.1 on run 011.
 
 Open:
-- Release 1.1, the LIC offset clamp as a functional ECO on the routed release
-  database, is in progress and not signed off. The RTL, model and testbench
-  changes are patches in `eco/` that `make eco-sources` applies to a copy
-  (`make eco-model`, `eco-bench`, `eco-mutant`, `eco-synth`). On the patched
-  RTL and on its synthesized netlist the bench passes 12 of 12 runs, the
-  patched model reaches both bounds in luma and chroma, and four clamp mutants
-  are killed. The clamp reaches only luma through the search, since the search
-  uses the luma fit alone. The clamp also acts in the release workload (7 of
-  its 96 fits lie above 511), not only under strong brightness changes. The
-  layout ECO (`make eco`, `flow/eco_clamp.tcl`) finds the offset logic by
-  query, adds 40 clamp cells named `eco_clamp_*` in free sites without moving
-  any placed cell, and routes only the changed nets on a cropped copy: 172
-  nets in 15 min 34 s and 12 min 17 s at two threads, 4.0 GB at most, against
-  1 h 39 min and 30.3 GB for run 010's full route at fourteen threads. Its
-  best routed result misses setup at SS by 44.2 ps on the offset registers,
-  and the 20 ps hold margin at the input ports has not yet been carried
-  through a route. No sign-off configuration for the ECO exists yet. The
-  offset registers' own output paths have more than 600 ps of slack, so the
-  RTL patch now clamps where the registers are read: the registers keep the
-  fit's full value under their release names, and every reader takes the
-  clamped one. On that patch the bench passes 12 of 12 runs on the RTL
-  (`make eco-bench`, this commit); the netlist bench, the mutants and the
-  synthesis comparison were not yet repeated on it. `flow/eco_clamp.tcl`
-  still builds the earlier clamp ahead of the registers and has to be
-  rewritten for the new patch; this commit's physical ECO does not match its
-  RTL patch.
+- Release 1.1 is not signed off. Its ECO route leaves shorts and spacing
+  violations that its own router did not report: the route runs on a cropped
+  copy in which every other net's wiring is held as routing blockages, and the
+  router put access vias of the new cells onto held wiring that crosses them,
+  and kept only the plain spacing from blockages (corner and end-of-line rules
+  are broken). A second try that also routes again every net crossing a new
+  cell on M1 or M2 was started (variant `base_eco2`, see `runs/012-eco.rst`).
+  The remedy still to try is a repair pass of the detailed router on the full
+  block after the splice.
+- Release 1.1 from a fresh clone in one call (`make signoff ECO=1 RECORD=1
+  RELEASE=1`) was not run; run 012's call reused this checkout's flow and ECO
+  results. Its views (`build/views/`) and closure report were written from the
+  failing ECO database; `doc/closure_report.rst` and the integration notes
+  still describe release 1.0.1, and run 012's closure report is kept as
+  `runs/012-closure-report.rst`. The closure report also found no starting
+  utilization figure in the ECO's sign-off report.
+- `runs/signoff.csv` holds the ECO configuration's figures from run 012's
+  failing record run; they are to be recorded again once it passes.
+- The ECO route is bounded but not small: 15 min and 26.6 GB at fourteen
+  threads against 40 min and 30.9 GB for the full route on the same machine,
+  since the held wiring becomes 1.4 to 1.7 million blockages.
+- The clamp reaches only luma through the search, since the search uses the
+  luma fit alone. The clamp also acts in the release workload cases (7 of their
+  96 fits lie above 511), not only under strong brightness changes.
 - The planned M6 and M7 trunk with a non-default rule is not built (the
   specification's clocking section gives the reason). The register branch
   keeps two delay buffers and two root buffers in series.
-- Hold at FF is +5.8 ps, on a path from the port `pred_in_data[59]`, where the
-  flow's 20 ps hold margin does not reach because the port's minimum input
-  delay is the budget's 0 ps.
+- Release 1.0.1's hold at FF is +5.8 ps, on a path from the port
+  `pred_in_data[59]`, where the flow's 20 ps hold margin does not reach because
+  the port's minimum input delay is the budget's 0 ps. The release 1.1 ECO adds
+  that margin (+21.4 ps at the worst port in run 012), but is not signed off.
 - The size is 82,007 synthesized cells (run 011) against the planned 50,000. The search
   unit and the fit are larger than estimated (run 001). `LANE_SAMPLES` stays
   at 2.
