@@ -15,6 +15,14 @@ end, and each names its run. The views and figures come from run 010, the
 release 1.0.1 build, which is signed off. Its database is byte-identical to
 run 009's, the release 1.0 build.
 
+Release 1.1 clamps the LIC offset (specification, Releases) and changes no
+port, budget, outline or pin. It is made as an ECO on this database, which adds
+87 clamp cells beside the fit and 118 hold buffers that give every input port
+at least 20 ps of hold at FF (+21.4 ps at the worst port, against +5.8 ps in
+release 1.0.1). Its database is not yet signed off: sign-off finds shorts left
+by the ECO route (run 012). Until it is, the views and figures in this note are
+release 1.0.1's.
+
 
 Hand-off views
 ==============

@@ -107,9 +107,14 @@ Open:
   router put access vias of the new cells onto held wiring that crosses them,
   and kept only the plain spacing from blockages (corner and end-of-line rules
   are broken). A second try that also routes again every net crossing a new
-  cell on M1 or M2 was started (variant `base_eco2`, see `runs/012-eco.rst`).
-  The remedy still to try is a repair pass of the detailed router on the full
-  block after the splice.
+  cell on M1 or M2 was started (variant `base_eco2`, see `runs/012-eco.rst`);
+  it stayed at 13 violations and was killed by the kernel for memory while the
+  sign-off call ran beside it, so nothing is recorded from it. The remedy still
+  to try is a repair pass of the detailed router on the full block after the
+  splice.
+- On the ECO's views, the views reader's fault `mean_moved` is missed: it moves
+  the FF mean by the hold margin that release 1.0.1 had at `pred_in_data[40]`,
+  and the ECO's port hold buffers widened that margin. `mean_removed` is caught.
 - Release 1.1 from a fresh clone in one call (`make signoff ECO=1 RECORD=1
   RELEASE=1`) was not run; run 012's call reused this checkout's flow and ECO
   results. Its views (`build/views/`) and closure report were written from the
