@@ -160,7 +160,10 @@ Lines     Contents                                              Words each
 ========  ====================================================  ===========
 
 The chroma row has W/2 samples and the chroma column H/2. A packet has
-5(W + H)/4 words.
+5(W + H)/4 words. When x is 1 to 3, or y is ``slice_y0`` + 1 to
+``slice_y0`` + 3, part of the luma rows or columns lies outside the picture or
+the slice. Those samples carry whatever the decoder sends, and the search uses
+them as sent.
 
 
 Window packet
@@ -240,8 +243,9 @@ set i mod 2.
 =================================  ==============================================
 Where requests meet                Outcome
 =================================  ==============================================
-Packets on different ports         Their relative order is free. Each input port
-                                   takes its own packets in command order.
+Packets on different ports         Each input port takes its own packets in
+                                   command order. Across ports the order is free
+                                   within the limits given under Back-pressure.
 A packet before its block          The neighbor and window ports keep ready low
                                    until the block's command has been accepted
                                    and its slot or set is free. The prediction
@@ -253,7 +257,9 @@ The two output ports               Each carries its blocks in command order, and
                                    refined vector when its prediction arrives
                                    early.
 Command queue full                 The queue holds four blocks that the fit has
-                                   not yet taken. ``cmd_ready`` falls after the
+                                   not yet taken. The fit takes a block when it
+                                   starts on it (Block flow in the Aloe-LIC
+                                   specification). ``cmd_ready`` falls after the
                                    edge that accepts the fourth and rises after
                                    the edge at which the fit takes one. It is
                                    low for every command type meanwhile, because
@@ -320,9 +326,14 @@ The block makes progress as long as its environment keeps these rules:
   window packet and one prediction packet arrive whole, each of the length
   that Beats per packet gives for the block's size. The block has no time-out,
   so a missing or short packet stops it.
-- ``mv_ready`` never waits for ``pred_in_ready`` or for the prediction port to
-  take a beat, because the block holds ``pred_in_ready`` low while untaken
-  refined vectors hold ``apply``.
+- No packet of block i waits for a command word after the command of block
+  i+3, for a neighbor or window packet of block i+2 or later, or for more than
+  the first two beats of block i's own prediction packet. The command queue,
+  the template slots and window sets, and the input buffer of ``apply`` hold
+  no more than that.
+- ``mv_ready`` may wait for the prediction port to take the packets of earlier
+  blocks, but never for a beat of the block's own prediction packet or of a
+  later one.
 - ``pred_out_ready`` rises again after any time low.
 
 A neighbor packet that is sent only after the previous block's compensated

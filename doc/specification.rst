@@ -91,24 +91,65 @@ components, and search and apply use the samples unchanged.
 Cycle budget
 ------------
 
-A round evaluates 4W + 4H template samples when both templates are available.
-Each lane takes ``LANE_SAMPLES`` of them a cycle, so at ``LANE_SAMPLES`` = 2 a
-round takes 2(W + H) cycles. The next block's window loads into the other set at
-one beat a cycle while the search runs, and its fit follows the load. The block
-interval is set by the longer of the two paths.
+A round takes the template one line at a time, first the four rows above (W
+samples each) and then the four columns left (H samples each). The lanes take
+``LANE_SAMPLES`` samples of a line a cycle, so they need W/``LANE_SAMPLES``
+cycles for a row and H/``LANE_SAMPLES`` for a column. The line's bank must also
+read the window samples that the nine candidates span, W + 2s (or H + 2s)
+samples from an offset of 0 to 3 within the first word, at one word of four
+samples a cycle. A line takes the longer of the two times. At
+``LANE_SAMPLES`` = 2 the lanes set the time of every line of 16 or 32 samples,
+so a round of such lines takes 2(W + H) cycles, and a search takes three rounds
+and about 35 cycles more. A line of 8 samples at step 4 spans five words, one
+more than its four cycles in the lanes. At ``LANE_SAMPLES`` = 4 the reads set
+the time of every line.
 
-=======  =====  ==========  ==============  ===================================
-Block    Round  Search      Window packet   Block interval
-=======  =====  ==========  ==============  ===================================
-8x8      32     about 130   110 beats       about 160, set by loading and fit
-16x16    64     about 220   148 beats       220 to 225, set by the search
-32x32    128    about 410   224 beats       about 410, set by the search
-=======  =====  ==========  ==============  ===================================
+The search time below is the refined vector's latency with ``tm_on`` = 1 less
+its latency with ``tm_on`` = 0. Each latency is counted at the ports from the
+block's last neighbor or window beat, with every block sent only after the one
+before it has left. Run 013 (testbench run ``cycle_figures``) measured two
+blocks of each shape, and where they differ both figures are given. The
+latency with ``tm_on`` = 0 is the same at both values.
 
-At 16x16 the window (148 cycles) and the fit (about 55 cycles, 30 of them in the
-divider) end before the search does, so one block with its chroma completes
-every 220 to 225 cycles against the required 256. The workload run measures this
-as ``cycles_per_block``.
+==================  =================  =================  =================
+Block (W x H)       Search,            Search,            Latency with
+                    ``LANE_SAMPLES``   ``LANE_SAMPLES``   ``tm_on`` = 0
+                    = 2                = 4
+==================  =================  =================  =================
+8x8                 141                127                63
+8x16                184, 185           155                65
+16x8                183                155                65
+16x16               226, 227           183                67
+8x32                280                217                69
+32x8                279, 280           216                69
+16x32               322                244                71
+32x16               322, 323           244                71
+32x32               419                305                75
+16x16, above only   130                107                62
+==================  =================  =================  =================
+
+The next block's window loads into the other set at one beat a cycle while the
+search runs, and its fit follows the load. The window of block i+1 can load
+only once the search of block i-1 has released its set, so two block intervals
+last at least one search, one window packet and one fit. The interval is
+therefore about the longer of the search time and half the sum of the search,
+the window packet and the latency with ``tm_on`` = 0. Where the search is the
+longer, the interval is the search time and two cycles. Run 013 measured the
+interval at full rate on 16 blocks that alternate the two blocks of the shape.
+
+=======  ==============  ==================  ==================
+Block    Window packet   Interval,           Interval,
+                         ``LANE_SAMPLES``    ``LANE_SAMPLES``
+                         = 2                 = 4
+=======  ==============  ==================  ==================
+8x8      110 beats       156                 148
+16x16    148 beats       229                 198
+32x32    224 beats       421                 307
+=======  ==============  ==================  ==================
+
+Only the 16x16 interval is held to a limit, 256 cycles. The workload run, over
+32 different 16x16 blocks, also gives 229 cycles at ``LANE_SAMPLES`` = 2 as
+``cycles_per_block``, and 198 at 4.
 
 These intervals need the next block's fit to start in time. Its neighbor packet,
 like its window packet, must be complete at least the fit time before the
@@ -286,9 +327,10 @@ and L + s, one from each bank, and in the left band the three candidate columns
 do the same. Each bank feeds its own line cache of eight words, in two halves of
 four that take alternate lines. The half holding the current line refills as
 the lanes move along it, while the other half fetches the first words of the
-next line, so a line change costs no cycles. A crossbar gives each lane its
-``LANE_SAMPLES`` samples at the lane's offset within the line, from the cache of
-the lane's row in the above band and of its column in the left band.
+next line in the read cycles that the current line leaves. A crossbar gives
+each lane its ``LANE_SAMPLES`` samples at the lane's offset within the line,
+from the cache of the lane's row in the above band and of its column in the
+left band.
 
 The fetch phase (``window_phase`` in ``u_search.u_fetch``) selects the window
 of samples in all three line caches. It is copied once per bank
@@ -372,7 +414,8 @@ asserting would act on each stalled cycle and could release a slot twice.
 After the write that brings a FIFO to its threshold, the level is registered as
 the source and then copied into the groups, so two more writes can land. A FIFO
 therefore needs its threshold plus two entries. Each FIFO also has its port
-register behind the entries, which holds the beat or vector on offer.
+register behind the entries, which holds the beat or vector on offer. The
+level counts the entries, not the port register.
 
 ========  =========  =======  ================================================
 FIFO      Threshold  Entries  Reason
@@ -826,9 +869,10 @@ two thirds.
 cell count comes nearest 50,000. The value 1 is excluded, because a 16x16 block
 would then take over 400 cycles. If 2 already exceeds 50,000, the planned size
 is corrected and the function is kept. A larger value is not logic added to
-reach a size, since the search time falls in proportion. At 3 the template rows
-of 8, 16 and 32 samples do not divide evenly, and the last group of each row is
-partly idle.
+reach a size, because it shortens the search. It shortens it by less than in
+proportion, because each window bank reads one word a cycle (Cycle budget). At
+3 the template rows of 8, 16 and 32 samples do not divide evenly, and the last
+group of each row is partly idle.
 
 ================  ================  ==========================
 ``LANE_SAMPLES``  Cells (run 001)   16x16 search, cycles

@@ -20,6 +20,7 @@ Run    Commit    Stage reached     WNS         TNS        Hold      Overflow    
 010    c7127ed   release           +32.6       0          +5.8      0           clean      17,049  ``010-release.rst``
 011    abb030f   release           +32.6       0          +5.8      0           clean      17,049  ``011-release.rst``
 012    2452da6   ECO sign-off      +19.7       0          +11.9     0           4 shorts   17,069  ``012-eco.rst``
+013    16e7fe8   RTL simulation    not timed   not timed  not run   not run     not run    n/a     ``013-cycle-figures.rst``
 =====  ========  ================  ==========  =========  ========  ==========  =========  ======  ======================================
 
 Run 002 includes the extra 60 ps of pre-tree setup uncertainty. Runs 003 to 005 give
@@ -43,3 +44,6 @@ Run 012 rebuilds release 1.0's database (sign-off figures equal to run 011's) an
 release 1.1 offset clamp as an ECO on it; its DRC column gives sign-off's
 ``routing`` and ``lvs`` shorts, with 9 spacing violations besides, so release
 1.1 is not signed off.
+Run 013 simulates the RTL of 4c2bfb7 with the testbench run ``cycle_figures`` at
+``LANE_SAMPLES`` = 2 and 4, and gives the search time and block interval of each
+block size at the ports.

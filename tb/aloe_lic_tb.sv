@@ -14,6 +14,12 @@ module aloe_lic_tb;
   localparam int PROGRESS_BLOCKS = 8;
   localparam int TARGET_CYCLES_PER_BLOCK = 256;
 
+  // The cycle figures use the first 19 blocks of the sizes case: every shape
+  // at blocks k and k+9, then a 16x16 block with the above template alone.
+  localparam int FIGURE_BLOCKS = 19;
+  localparam int SHAPES        = 9;
+  localparam int RATE_BLOCKS   = 16;
+
   // Hold a 16x16 neighbor packet back to the latest start that meets the deadline.
   // The search of block N takes 227 cycles from about the time vector N-1 leaves,
   // the fit 57 and the packet 40, so packet N+1 may start 130 cycles after it.
@@ -22,6 +28,7 @@ module aloe_lic_tb;
   localparam int NBR_FREE      = 0;
   localparam int NBR_DEPENDENT = 1;
   localparam int NBR_DEADLINE  = 2;
+  localparam int NBR_SERIAL    = 3;
 
   localparam int PRED_FREE     = 0;
   localparam int PRED_AFTER_MV = 1;
@@ -186,6 +193,7 @@ module aloe_lic_tb;
   logic [31:0]  win_taken;
   logic [31:0]  pred_in_taken;
   logic [31:0]  nbr_limit;
+  logic [31:0]  win_limit;
   logic [31:0]  pred_in_limit;
 
   assign cmd_word     = cmd_mem[cmd_fetch[CMD_BITS-1:0]];
@@ -229,7 +237,7 @@ module aloe_lic_tb;
     .offer_spare (spare_beats),
     .seed        (seed ^ 32'h0000_3003),
     .gap_percent (input_gap),
-    .limit       (win_beats),
+    .limit       (win_limit),
     .fetch_index (win_fetch),
     .fetch_word  (win_word),
     .taken       (win_taken),
@@ -328,11 +336,18 @@ module aloe_lic_tb;
 
   logic [31:0] nbr_open;
   logic [31:0] mv_take_cycle = 0;
+  logic [31:0] outputs_done;
+  logic [BLOCK_BITS:0] nbr_open_blocks;
 
+  // The serial rule sends a block's neighbor and window packets only after the block before it has left
+  assign outputs_done = mv_packets < pred_out_packets ? mv_packets : pred_out_packets;
   assign nbr_open = nbr_rule == NBR_DEPENDENT ? pred_out_packets + 1 :
                     nbr_rule == NBR_DEADLINE  ? (mv_packets == 0 || cycle - mv_take_cycle >= NBR_DEADLINE_DELAY ? mv_packets + 2 : mv_packets + 1) :
+                    nbr_rule == NBR_SERIAL    ? outputs_done + 1 :
                                                 blocks;
-  assign nbr_limit = nbr_prefix[nbr_open > blocks ? blocks[BLOCK_BITS:0] : nbr_open[BLOCK_BITS:0]];
+  assign nbr_open_blocks = nbr_open > blocks ? blocks[BLOCK_BITS:0] : nbr_open[BLOCK_BITS:0];
+  assign nbr_limit = nbr_prefix[nbr_open_blocks];
+  assign win_limit = nbr_rule == NBR_SERIAL ? win_prefix[nbr_open_blocks] : win_beats;
 
   // Motion compensation model
 
@@ -523,6 +538,20 @@ module aloe_lic_tb;
     if (restart || (cmd_valid && cmd_ready) || (nbr_valid && nbr_ready) || (win_valid && win_ready) ||
         (pred_in_valid && pred_in_ready) || (mv_valid && mv_ready) || (pred_out_valid && pred_out_ready)) begin
       last_activity <= cycle;
+    end
+  end
+
+  // Vector latency from the last neighbor or window beat before it
+
+  logic [31:0] last_input_cycle = 0;
+  logic [31:0] mv_latency [1 << BLOCK_BITS];
+
+  always @(posedge core_clk) begin
+    if ((nbr_valid && nbr_ready) || (win_valid && win_ready)) begin
+      last_input_cycle <= cycle;
+    end
+    if (mv_valid === 1'b1 && mv_ready) begin
+      mv_latency[mv_packets[BLOCK_BITS-1:0]] <= cycle - last_input_cycle;
     end
   end
 
@@ -747,6 +776,10 @@ module aloe_lic_tb;
     end else if (test_name == "mc_latency") begin
       pred_rule = PRED_MC;
       block_count = 12;
+    end else if (test_name == "cycle_figures") begin
+      case_name = "sizes";
+      block_count = FIGURE_BLOCKS;
+      nbr_rule = NBR_SERIAL;
     end else if (test_name == "reset") begin
       case_name = "reset";
     end else if (test_name == "sizes") begin
@@ -944,6 +977,204 @@ module aloe_lic_tb;
     wait_pass();
   endtask
 
+  // Cycle figures
+
+  logic [63:0]  saved_cmd [6];
+  logic [31:0]  saved_mv [6];
+  logic [63:0]  saved_lengths [6];
+  logic [127:0] saved_nbr [6][64];
+  logic [127:0] saved_win [6][256];
+  logic [127:0] saved_pred_in [6][256];
+  logic [127:0] saved_pred_out [6][256];
+  logic [63:0]  saved_settings [8];
+  int           settings_words;
+
+  function automatic string shape_name(input logic [63:0] command);
+    return $sformatf("%0dx%0d", command[33:32] == 2'd0 ? 8 : command[33:32] == 2'd1 ? 16 : 32,
+                     command[35:34] == 2'd0 ? 8 : command[35:34] == 2'd1 ? 16 : 32);
+  endfunction
+
+  function automatic logic [63:0] block_command(input int index);
+    return cmd_mem[block_mem[index][CMD_BITS-1:0]];
+  endfunction
+
+  // Keep one block's packets for the rate streams
+  task automatic save_block(input int slot, input int index);
+    saved_cmd[slot] = block_command(index);
+    saved_mv[slot] = mv_mem[index];
+    saved_lengths[slot] = block_mem[index];
+    for (int i = 0; i < int'(block_mem[index][63:48]); i++) begin
+      saved_nbr[slot][i] = nbr_mem[nbr_prefix[index] + i];
+    end
+    for (int i = 0; i < int'(block_mem[index][47:32]); i++) begin
+      saved_win[slot][i] = win_mem[win_prefix[index] + i];
+    end
+    for (int i = 0; i < int'(block_mem[index][31:16]); i++) begin
+      saved_pred_in[slot][i] = pred_in_mem[pred_prefix[index] + i];
+      saved_pred_out[slot][i] = pred_out_mem[pred_prefix[index] + i];
+    end
+  endtask
+
+  // Play the case serially and keep each vector's latency
+  task automatic play_serial(output int latency [FIGURE_BLOCKS]);
+    logic [31:0] pass_start;
+    pass_start = cycle;
+    wait_pass();
+    $display("cycle %0d: serial pass took %0d cycles", cycle, cycle - pass_start);
+    for (int i = 0; i < FIGURE_BLOCKS; i++) begin
+      latency[i] = int'(mv_latency[i]);
+    end
+  endtask
+
+  // Play alternate blocks of two saved slots at full rate
+  task automatic play_rate(input int first, input int second, output int rate);
+    logic [31:0] command_count;
+    logic [31:0] nbr_sum;
+    logic [31:0] win_sum;
+    logic [31:0] pred_sum;
+    int          slot;
+
+    // Close the inputs while the case is rewritten
+    blocks = 0;
+    cmd_words = 0;
+    win_beats = 0;
+    mv_words = 0;
+    pred_out_beats = 0;
+
+    command_count = settings_words;
+    for (int i = 0; i < settings_words; i++) begin
+      cmd_mem[i] = saved_settings[i];
+    end
+    nbr_sum = 0;
+    win_sum = 0;
+    pred_sum = 0;
+    for (int block = 0; block < RATE_BLOCKS; block++) begin
+      slot = block % 2 == 0 ? first : second;
+      nbr_prefix[block] = nbr_sum;
+      win_prefix[block] = win_sum;
+      pred_prefix[block] = pred_sum;
+      block_mem[block] = {saved_lengths[slot][63:16], command_count[15:0]};
+      cmd_mem[command_count] = saved_cmd[slot];
+      mv_mem[block] = saved_mv[slot];
+      for (int i = 0; i < int'(saved_lengths[slot][63:48]); i++) begin
+        nbr_mem[nbr_sum + i] = saved_nbr[slot][i];
+      end
+      for (int i = 0; i < int'(saved_lengths[slot][47:32]); i++) begin
+        win_mem[win_sum + i] = saved_win[slot][i];
+      end
+      for (int i = 0; i < int'(saved_lengths[slot][31:16]); i++) begin
+        pred_in_mem[pred_sum + i] = saved_pred_in[slot][i];
+        pred_out_mem[pred_sum + i] = saved_pred_out[slot][i];
+      end
+      command_count = command_count + 1;
+      nbr_sum = nbr_sum + {16'd0, saved_lengths[slot][63:48]};
+      win_sum = win_sum + {16'd0, saved_lengths[slot][47:32]};
+      pred_sum = pred_sum + {16'd0, saved_lengths[slot][31:16]};
+    end
+    nbr_prefix[RATE_BLOCKS] = nbr_sum;
+    win_prefix[RATE_BLOCKS] = win_sum;
+    pred_prefix[RATE_BLOCKS] = pred_sum;
+
+    // Reset, then open the inputs
+    pulse_reset(2, RESET_IDLE);
+    cmd_words = command_count;
+    nbr_beats = nbr_sum;
+    win_beats = win_sum;
+    pred_in_beats = pred_sum;
+    pred_out_beats = pred_sum;
+    mv_words = RATE_BLOCKS;
+    blocks = RATE_BLOCKS;
+    $display("playing %0d blocks of %0s at full rate", blocks, shape_name(saved_cmd[first]));
+    wait_pass();
+    rate = cycles_per_block(4);
+  endtask
+
+  // Search time per shape from the vector latency with and without the search,
+  // then the full-rate block interval of three shapes
+  task automatic run_cycle_figures();
+    int          with_search [FIGURE_BLOCKS];
+    int          without_search [FIGURE_BLOCKS];
+    int          search [FIGURE_BLOCKS];
+    int          longest;
+    int          rate;
+    logic [63:0] command;
+    logic [63:0] copy;
+
+    if (blocks != FIGURE_BLOCKS) begin
+      fail_run($sformatf("case %0s has %0d blocks, the cycle figures need %0d", case_name, blocks, FIGURE_BLOCKS));
+    end
+    for (int k = 0; k < SHAPES; k++) begin
+      command = block_command(k);
+      copy = block_command(k + SHAPES);
+      if (command[35:32] != copy[35:32]) begin
+        fail_run($sformatf("blocks %0d and %0d differ in shape", k, k + SHAPES));
+      end
+    end
+    command = block_command(FIGURE_BLOCKS - 1);
+    if (shape_name(command) != "16x16" || command[48:36] != 13'd0) begin
+      fail_run($sformatf("block %0d is not a 16x16 block at x = 0", FIGURE_BLOCKS - 1));
+    end
+
+    // Keep the settings and the blocks for the rate streams
+    settings_words = int'(block_mem[0][15:0]);
+    if (settings_words > 8) begin
+      fail_run($sformatf("case %0s starts with %0d settings words", case_name, settings_words));
+    end
+    for (int i = 0; i < settings_words; i++) begin
+      saved_settings[i] = cmd_mem[i];
+    end
+    save_block(0, 0);
+    save_block(1, SHAPES);
+    save_block(2, 4);
+    save_block(3, 4 + SHAPES);
+    save_block(4, 8);
+    save_block(5, 8 + SHAPES);
+
+    // Play serially with the search
+    play_serial(with_search);
+
+    // Play serially with tm_on cleared, so each vector is its start vector
+    for (int i = 0; i < int'(cmd_words); i++) begin
+      if (cmd_mem[i][63:62] == 2'd1) begin
+        cmd_mem[i][1] = 1'b0;
+      end else if (cmd_mem[i][63:62] == 2'd2) begin
+        cmd_mem[i][17] = 1'b0;
+      end
+    end
+    for (int i = 0; i < FIGURE_BLOCKS; i++) begin
+      command = block_command(i);
+      mv_mem[i] = command[31:0];
+    end
+    pulse_reset(2, RESET_IDLE);
+    play_serial(without_search);
+
+    // Report the search time of each block and shape
+    for (int i = 0; i < FIGURE_BLOCKS; i++) begin
+      search[i] = with_search[i] - without_search[i];
+      $display("block %0d, %0s: vector latency %0d with the search, %0d without, search %0d cycles", i,
+               shape_name(block_command(i)), with_search[i], without_search[i], search[i]);
+      if (without_search[i] <= 0 || search[i] <= 0) begin
+        report_error($sformatf("block %0d: no search time measured", i));
+      end
+    end
+    for (int k = 0; k < SHAPES; k++) begin
+      longest = search[k] > search[k + SHAPES] ? search[k] : search[k + SHAPES];
+      $display("FIGURE search_cycles_%0s %0d", shape_name(block_command(k)), longest);
+      if (search[k] != search[k + SHAPES]) begin
+        $display("NOTE: %0s search takes %0d and %0d cycles in blocks %0d and %0d", shape_name(block_command(k)),
+                 search[k], search[k + SHAPES], k, k + SHAPES);
+      end
+    end
+    $display("FIGURE search_cycles_16x16_above %0d", search[FIGURE_BLOCKS - 1]);
+
+    // Play each rate stream at full rate
+    nbr_rule = NBR_FREE;
+    for (int pair = 0; pair < 3; pair++) begin
+      play_rate(2 * pair, 2 * pair + 1, rate);
+      $display("FIGURE interval_cycles_%0s %0d", shape_name(saved_cmd[2 * pair]), rate);
+    end
+  endtask
+
   // Stall comparison
 
   function automatic logic [63:0] model_mv_digest();
@@ -1074,6 +1305,8 @@ module aloe_lic_tb;
       run_resets();
     end else if (test_name == "stalls") begin
       run_stall_passes();
+    end else if (test_name == "cycle_figures") begin
+      run_cycle_figures();
     end else begin
       wait_pass();
     end
