@@ -12,8 +12,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_clock_uncertainty -setup 90 [get_clocks core_clk]
 }
 
-# Hold scan enable high in this mode.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free in this mode, so that its own paths are timed at the shift budget and the shift
+# and capture paths for both of its values.
 
 # Set drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

@@ -11,9 +11,10 @@ connect, time and verify the macro in the decoder top.
 
 Every figure from a run is in one of three tables, the view table under
 Hand-off views, the clock table under Clock and the table under Figures at the
-end, and each names its run. The views and figures come from run 010, the
-release 1.0.1 build, which is signed off. Its database is byte-identical to
-run 009's, the release 1.0 build.
+end, and each names its run. The views come from run 014, the release 1.0.2
+build, which is signed off. Release 1.0.2 keeps the database of release 1.0
+(run 009), times ``scan_en`` in the shift mode and gives the timing models its
+arcs.
 
 Release 1.1 clamps the LIC offset (specification, Releases) and changes no
 port, budget, outline or pin. It is made as an ECO on this database, which adds
@@ -21,7 +22,7 @@ port, budget, outline or pin. It is made as an ECO on this database, which adds
 at least 20 ps of hold at FF (+21.4 ps at the worst port, against +5.8 ps in
 release 1.0.1). Its database is not yet signed off: sign-off finds shorts left
 by the ECO route (run 012). Until it is, the views and figures in this note are
-release 1.0.1's.
+those of release 1.0.2.
 
 
 Hand-off views
@@ -33,7 +34,7 @@ is written again only when its own input changes. The step ends with a list of
 the views and their sizes.
 
 =======================  =========================================================  ===========
-View                     How it is made                                             Run 010
+View                     How it is made                                             Run 014
                                                                                     (bytes)
 =======================  =========================================================  ===========
 ``aloe_lic.gds``         The flow's final GDS, copied.                              108,467,302
@@ -43,11 +44,11 @@ View                     How it is made                                         
                          uses is obstructed over the whole outline.
 ``aloe_lic.v``           The final netlist with scan flops and stitched chains.     10,768,599
                          Taps, fill and decap cells are left out.
-``aloe_lic.spef``        Extracted by OpenRCX with the platform's rule set, as      125,237,393
+``aloe_lic.spef``        Extracted by OpenRCX with the platform's rule set, as      125,237,395
                          in the flow's final report.
-``aloe_lic_ss.lib``      Timing models written by ``write_timing_model`` at         474,128
-``aloe_lic_tt.lib``      SS (0.63 V, 100 C), TT and FF. Each corner has a           473,778
-``aloe_lic_ff.lib``      session of its own with only its own libraries, the        473,614
+``aloe_lic_ss.lib``      Timing models written by ``write_timing_model`` at         474,617
+``aloe_lic_tt.lib``      SS (0.63 V, 100 C), TT and FF. Each corner has a           474,267
+``aloe_lic_ff.lib``      session of its own with only its own libraries, the        474,103
                          extracted parasitics and the propagated clock, so the
                          fast view keeps its own clock-to-output. The constraints
                          are read without a driving cell on any input.
@@ -56,19 +57,20 @@ View                     How it is made                                         
                          session (see Clock).
 ``aloe_lic_func.sdc``    The functional constraints as the timer reads them,        340,637
                          written by ``write_sdc``.
-``aloe_lic_shift.sdc``   The scan shift constraints (5.0 ns, ``scan_en`` held       285,132
-                         high), written the same way.
+``aloe_lic_shift.sdc``   The scan shift constraints (5.0 ns, ``scan_en`` free),     341,248
+                         written the same way.
 =======================  =========================================================  ===========
 
 The SDC files are written out rather than copied, because the source
 constraints call the sign-off tool's own procedures to find the register
 nearest the mean clock arrival. Each written file names that register in every
 port delay (``-reference_pin``), keeps the driver and load of the port table,
-sources no other file and reads in any SDC timer. The timing models cover the
-functional mode with ``scan_en`` held low, in which ``scan_en`` has no arcs. To
-time the shift mode at the top, time the block flat from the netlist and the
-SPEF with ``aloe_lic_shift.sdc``, which gives every port 20% of the 5.0 ns
-period.
+sources no other file and reads in any SDC timer. The timing models are
+written with ``scan_en`` free, so they carry its setup and hold arcs beside
+those of the other ports, and the same models serve both modes. The functional
+view holds ``scan_en`` low. The shift view leaves it free and gives it, like
+every port, 20% of the 5.0 ns period, so the top times the enable's fall before
+capture and its rise before the next shift.
 
 Note these limits when you time the macro at the top:
 
@@ -301,6 +303,10 @@ assumed SRAM power.
      - No
    * - Worst hold slack of an output at FF
      - +40.3 ps, ``scan_out[13]``
+     - Sign-off timing
+     - No
+   * - ``scan_en`` to the 9,924 scan-enable and test-enable pins, ``shift``
+     - Setup +3,308.7 ps at SS, hold +15.3 ps at FF (run 014)
      - Sign-off timing
      - No
    * - Reference register of the port delays in ``aloe_lic_func.sdc``

@@ -21,8 +21,10 @@ place and time the macro in the Aloe-LIC integration notes.
 Releases
 ========
 
-Release 1.0 is the design as first laid out and signed off; release 1.0.1
-changes none of its inputs and adds the clock arrival view. Release 1.1 clamps
+Release 1.0 is the design as first laid out and signed off. Releases 1.0.1 and
+1.0.2 keep its database. Release 1.0.1 adds the clock arrival view, and release
+1.0.2 times ``scan_en`` in the shift mode and writes its arcs into the timing
+models. Release 1.1 clamps
 the LIC offset of every component to the signed range of a 10-bit sample, -512
 to 511 (step 4 under Fit arithmetic). The search's adjusted reference samples
 and the apply unit's output use the clamped value. The scale, the zero

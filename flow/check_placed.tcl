@@ -33,21 +33,16 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     }]
 }
 
-# Read each mode's constraints, the functional mode last
-# Case analysis is cleared before each file, since the functional file leaves scan_en free in the flow.
-# Only the last mode is checked for gaps, because OpenSTA passes no edge through a clock gate whose test enable is held high.
+# Read each mode's constraints and look for gaps in each
 foreach sdc $sdc_files {
-    unset_case_analysis [all_inputs]
     puts "Check: reading $sdc"
     if {[catch {source $sdc} message]} {
         fail "$sdc: $message"
+        continue
     }
-}
-
-# Look for unconstrained endpoints and other gaps in the constraints
-puts "Check: constraints of the last mode"
-if {![check_setup -verbose]} {
-    fail "check_setup reports unconstrained or unclocked paths"
+    if {![check_setup -verbose]} {
+        fail "check_setup reports unconstrained or unclocked paths with [file tail $sdc]"
+    }
 }
 
 # Check the macros

@@ -6,14 +6,14 @@ aloe_lic,cell_area_um2,12162.4
 aloe_lic,core_area_um2,28665.4
 aloe_lic,die_area_um2,30485
 aloe_lic,excepted_endpoints,4
-aloe_lic,exceptions,6
+aloe_lic,exceptions,5
 aloe_lic,hold_slack_ns,0.005821
 aloe_lic,max_delays_ns,1
 aloe_lic,period_ns,1
 aloe_lic,power_mw,69.7307
 aloe_lic,setup_slack_ns,0.03256
 aloe_lic,synth_cells,82007
-aloe_lic,timed_endpoints,40796
+aloe_lic,timed_endpoints,50720
 aloe_lic,wire_length_um,447321
 aloe_lic_eco,bench_cycles_per_block,229
 aloe_lic_eco,bench_deadline_cycles_per_block,229

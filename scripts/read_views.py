@@ -17,6 +17,7 @@ TOP = "aloe_lic"
 CORNERS = ["SS", "TT", "FF"]
 MODES = ["func", "shift"]
 CLOCK = "core_clk"
+SCAN_ENABLE = "scan_en"
 TOLERANCE = 0.0005
 
 # Pin regions of the floorplan script
@@ -812,7 +813,7 @@ def judge(worst, best):
     return "open"
 
 
-def check_corner(view, corner, path, netlist_bits, ports, period_ps, uncertainty_ps, given):
+def check_corner(view, corner, path, netlist_bits, ports, period_ps, uncertainty_ps, shift_timing, given):
     name = os.path.basename(path)
     pins = view["pins"]
     arcs = view["arcs"]
@@ -921,6 +922,28 @@ def check_corner(view, corner, path, netlist_bits, ports, period_ps, uncertainty
             output_rows.append(row)
     say(f"  inputs, worst arc of each budget group (ps); limit and margin at the worst mean arrival")
     table(input_rows, "    ")
+
+    # Time the scan enable at its shift budget
+    shift_period_ps, shift_uncertainty_ps = shift_timing
+    budget, _ = port_budget(ports, "shift", SCAN_ENABLE, "input", shift_period_ps)
+    setup, hold = (arcs.get(SCAN_ENABLE, {}).get(kind) for kind in ("setup_rising", "hold_rising"))
+    if budget is None:
+        miss(f"the limits give no shift budget for {SCAN_ENABLE}")
+    elif setup is None or hold is None:
+        miss(f"{name}: no {'setup' if setup is None else 'hold'} arc on {SCAN_ENABLE}, so the top cannot time it in the shift mode")
+    else:
+        setup_worst = shift_period_ps - shift_uncertainty_ps[1] - budget[1] - high - setup
+        setup_best = shift_period_ps - shift_uncertainty_ps[1] - budget[1] - low - setup
+        hold_worst = low + budget[0] - shift_uncertainty_ps[0] - hold
+        hold_best = high + budget[0] - shift_uncertainty_ps[0] - hold
+        rows = [["Port", "Period", "Budget", "Setup arc", "Margin", "Result", "Hold arc", "Margin", "Result"]]
+        setup_result, hold_result = judge(setup_worst, setup_best), judge(hold_worst, hold_best)
+        rows.append([SCAN_ENABLE, f"{shift_period_ps:.0f}", f"{budget[0]:.0f} to {budget[1]:.0f}", f"{setup:.1f}",
+                     f"{setup_worst:+.1f}", setup_result, f"{hold:.1f}", f"{hold_worst:+.1f}", hold_result])
+        say(f"  {SCAN_ENABLE} in the shift mode (ps), margin at the worst mean arrival")
+        table(rows, "    ")
+        results.append((f"shift setup of {SCAN_ENABLE}", setup_result, setup_worst, setup_best))
+        results.append((f"shift hold of {SCAN_ENABLE}", hold_result, hold_worst, hold_best))
     say(f"  outputs, worst clock to output at {view['load']} fF (ps)")
     table(output_rows, "    ")
     say("  output hold not checked, because the model gives each output only its longest clock to output")
@@ -1002,14 +1025,14 @@ def check_sdc(path, mode, limits_ports, period_ps, netlist_bits, time_ps, capaci
     else:
         say("  sources no other file")
 
-    # Check the scan enable
-    high = "1" if mode == "shift" else "0"
+    # Check the scan enable, which is low in the functional mode and timed in the shift mode
     case = [command for command in commands if command.startswith("set_case_analysis") and "scan_en" in sdc_ports(command)]
     values = sorted({command.split()[1] for command in case})
     say(f"  scan_en held at {' '.join(values) or 'nothing'}")
-    wanted = {"1": ["1", "one"], "0": ["0", "zero"]}[high]
-    if len(values) != 1 or values[0] not in wanted:
-        miss(f"{name} does not hold scan_en {'high' if high == '1' else 'low'}")
+    if mode == "shift" and values:
+        miss(f"{name} holds scan_en, so the shift mode does not time it")
+    if mode == "func" and (len(values) != 1 or values[0] not in ("0", "zero")):
+        miss(f"{name} does not hold scan_en low")
 
     # Collect port delays, drivers, loads and asynchronous bounds
     delays = {}
@@ -1109,6 +1132,7 @@ def main():
     limits, clocks, ports = read_limits(arguments.limits)
     period_ps = {mode: clock_value(clocks, mode, "period_ns") * 1000.0 for mode in MODES}
     uncertainty = [value * 1000.0 for value in clock_value(clocks, "func", "uncertainty_ns")]
+    shift_timing = (period_ps["shift"], [value * 1000.0 for value in clock_value(clocks, "shift", "uncertainty_ns")])
     say(f"  func period {period_ps['func']:g} ps, uncertainty {uncertainty[0]:g} ps hold and {uncertainty[1]:g} ps setup")
 
     # Look up each output's load in the limits
@@ -1160,7 +1184,7 @@ def main():
         corner_views[corner] = view
         time_ps = time_ps or view["time_ps"]
         capacitance_ff = capacitance_ff or view["capacitance_ff"]
-        check_corner(view, corner, path, netlist_bits, ports, period_ps["func"], uncertainty, given)
+        check_corner(view, corner, path, netlist_bits, ports, period_ps["func"], uncertainty, shift_timing, given)
     check_corner_order(corner_views)
 
     # Read the constraints

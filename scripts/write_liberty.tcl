@@ -37,8 +37,8 @@ if {!$tree_built && !$estimate} {
 puts "views: [expr {$tree_built ? {clock tree built, clock propagated} : {no clock tree, clock ideal}}]"
 
 # Read the functional constraints without input drivers
-# scan_en is held low, as in the functional mode at sign-off, so it has no arcs in the model.
-unset -nocomplain ::env(SCAN_EN_FREE)
+# scan_en is left free, so that the model has its arcs for the shift mode. The functional SDC view holds it low.
+set ::env(SCAN_EN_FREE) 1
 set ::clock_tree_built $tree_built
 set ::views_without_drivers 1
 source $sdc_file
@@ -105,5 +105,19 @@ puts "views: arcs $arcs"
 if {[dict get $arcs setup_rising] == 0} {
     views_fail "[file tail $::env(VIEWS_OUT)] has no setup arc"
 }
+# Check the scan enable's arcs
+if {![regexp -indices {pin\s*\("?scan_en"?\)} $text found]} {
+    views_fail "[file tail $::env(VIEWS_OUT)] has no pin scan_en"
+}
+set group [string range $text [lindex $found 1] end]
+if {[regexp -indices {\n\s*(pin|bus)\s*\(} $group next]} {
+    set group [string range $group 0 [lindex $next 0]]
+}
+foreach type {setup_rising hold_rising} {
+    if {![regexp "timing_type\\s*:\\s*\"?$type\"?\\s*;" $group]} {
+        views_fail "[file tail $::env(VIEWS_OUT)] has no $type arc on scan_en"
+    }
+}
+puts "views: scan_en has setup and hold arcs"
 puts "views: $corner model took [expr {[clock seconds] - $start}] s"
 views_keep $part

@@ -43,8 +43,12 @@ set period [expr {[views_mode] eq "shift" ? 5000 : 1000}]
 if {![regexp -line "^create_clock -name core_clk -period ${period}\\.0+ " $text]} {
     views_fail "[file tail $::env(VIEWS_OUT)] has no $period ps core_clk"
 }
-if {[views_mode] eq "shift" && ![regexp -line {^set_case_analysis 1 \[get_ports \{?scan_en\}?\]} $text]} {
-    views_fail "[file tail $::env(VIEWS_OUT)] does not hold scan_en high"
+set held [regexp -all -line -inline {^set_case_analysis \S+ \[get_ports \{?scan_en\}?\]} $text]
+if {[views_mode] eq "shift" && [llength $held]} {
+    views_fail "[file tail $::env(VIEWS_OUT)] holds scan_en, which the shift mode times"
+}
+if {[views_mode] eq "func" && ([llength $held] != 1 || ![string match "set_case_analysis 0 *" [lindex $held 0]])} {
+    views_fail "[file tail $::env(VIEWS_OUT)] does not hold scan_en low"
 }
 if {[regexp -line {^\s*source } $text]} {
     views_fail "[file tail $::env(VIEWS_OUT)] sources another file"

@@ -35,6 +35,14 @@ to = ["u_reset_ctrl.u_sync.meta"]
 modes = ["func"]
 reason = "rst_n is asynchronous at the pin and reaches only the two-stage synchroniser in reset_ctrl, whose output feeds the registered reset copies"
 
+# Reset input during a scan test
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_ctrl.u_sync.meta"]
+modes = ["shift"]
+reason = "scan_en is free in the shift mode, so on capture cycles rst_n reaches the same first synchroniser stage through its scan flop's data input, asynchronous as in the functional mode"
+
 # Scan ports in functional mode, at the shift mode's budget
 [[timing.port]]
 name = ["scan_*"]
