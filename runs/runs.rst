@@ -21,6 +21,7 @@ Run    Commit    Stage reached     WNS         TNS        Hold      Overflow    
 011    abb030f   release           +32.6       0          +5.8      0           clean      17,049  ``011-release.rst``
 012    2452da6   ECO sign-off      +19.7       0          +11.9     0           4 shorts   17,069  ``012-eco.rst``
 013    16e7fe8   RTL simulation    not timed   not timed  not run   not run     not run    n/a     ``013-cycle-figures.rst``
+014    419d187   release           +32.6       0          +5.8      0           clean      17,049  ``014-scan-enable.rst``
 =====  ========  ================  ==========  =========  ========  ==========  =========  ======  ======================================
 
 Run 002 includes the extra 60 ps of pre-tree setup uncertainty. Runs 003 to 005 give
@@ -47,3 +48,6 @@ release 1.1 offset clamp as an ECO on it; its DRC column gives sign-off's
 Run 013 simulates the RTL of 4c2bfb7 with the testbench run ``cycle_figures`` at
 ``LANE_SAMPLES`` = 2 and 4, and gives the search time and block interval of each
 block size at the ports.
+Run 014 rebuilds release 1.0's database (router and sign-off figures equal to
+run 011's) with the shift mode timing ``scan_en``, and is signed off for release
+1.0.2.

@@ -14,12 +14,31 @@ byte-identical: window banks at the upper left (dark), template RAMs at the
 right edge, search lanes (blue), fit (orange), apply (green) and the window
 loader (red). `runs/aloe_lic_routed.png` shows its routing, drawn from the GDS.
 
-**Status: release 1.1 (the LIC offset clamp as an ECO on release 1.0's routed
-database) is built but not signed off; release 1.0.1 stays signed off.** Run 012
-(record `runs/012-eco.rst`, commits bd6ae27 to this one) rebuilt release 1.0's
-database in this checkout, applied the ECO (`make eco-stage`) and ran
-`make signoff ECO=1 RECORD=1 RELEASE=1 JOBS=8`. The ECO's configuration
-(`signoff/aloe_lic_eco.toml`) gave
+**Status: release 1.0.2 is signed off (SIGNOFF PASS) at commit 419d187;
+release 1.1 is built but not signed off.** Release 1.0.2 keeps release 1.0's
+database and times `scan_en` in the shift mode, which both modes had held
+constant, and its timing models carry the arcs of `scan_en`. Run 014 (record
+`runs/014-scan-enable.rst`) rebuilt the database in this checkout from an empty
+`build/` with `make final`, with the router's and sign-off's figures of run
+011, and then ran `make signoff RECORD=1 RELEASE=1 JOBS=8`, which ended with
+status 0 after 1 h 23 min. Its record run gave
+
+    SIGNOFF PASS aloe_lic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+and its release run (`--release`, own folder) gave
+
+    SIGNOFF PASS aloe_lic: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The own checks, their six faults, the views, the views reader and its three
+faults passed in the same call. The 9,924 scan-enable and test-enable pins
+have setup +3,308.7 ps at SS and hold +15.3 ps at FF from `scan_en`, so no
+repair was needed. `doc/closure_report.rst` came out byte-identical to the
+committed file. Run 014 was not a fresh clone.
+
+Release 1.1 (the LIC offset clamp as an ECO on release 1.0's routed database)
+was judged in run 012 (record `runs/012-eco.rst`) at commit 16e7fe8, with the
+constraints of release 1.0.1. `make signoff ECO=1 RECORD=1 RELEASE=1 JOBS=8`
+then gave
 
     SIGNOFF FAIL aloe_lic_eco (not signed off): 28 passed; failed: routing, lvs; not applicable: antenna, rebuilt, levels, record
 
@@ -29,11 +48,9 @@ tree and placement, and the goals on `cells_added` (205) and `nets_rerouted`
 pass. Setup is met at +19.7 ps (SS), hold at +11.9 ps (FF), and the worst hold
 at an input port at FF rose from +5.8 to +21.4 ps. What fails is the ECO route:
 4 shorts and 9 spacing violations between the rerouted nets and the wiring that
-the route held, around the clamp cells. In the same call the release 1.0
-configuration passed 29 checks on its own database and failed only `faults`,
-because the fault copies inherited the call's `ECO=1`; with that fixed, its
-faults passed 7 of 7 in a run of their own. The one-call build of release 1.1
-from a fresh clone was not run. See the open list.
+the route held, around the clamp cells. The ECO's scripts and patches
+(`flow/eco_*`, `eco/`) stay in the tree outside CI, and were not run again
+with release 1.0.2's constraints. See the open list.
 
 **Release 1.0.1: signed off (SIGNOFF PASS), commit abb030f.** Run 011
 is the release build (record `runs/011-release.rst`). A fresh clone of commit
@@ -59,7 +76,8 @@ the clock arrival view, `aloe_lic_clock.csv`, written with the timing models,
 from which the views reader takes the mean clock arrival, so that no figure is
 given by hand. Run 010 made the same database in two calls (`runs/010-release.rst`).
 Every figure below comes from run 011 unless the row says otherwise, and the
-RTL is that of commit 4c2bfb7.
+RTL is that of commit 4c2bfb7. Run 014 gave the same figures on the same
+database.
 
 The design is flat, so it has one level: sign-off times the whole block in one
 session per mode and corner, and no flat-timing script across levels is needed.
@@ -73,6 +91,7 @@ session per mode and corner, and no flat-timing script across levels is needed.
 | Block rate at the neighbor deadline | at most 256 cycles | 229 cycles | sign-off `goals`, run 011 |
 | Setup, 1.0 GHz | slack of 0 or more | `func` SS +32.6 ps, TT +136.7 ps, FF +183.5 ps; `shift` SS +820.0 ps; TNS 0 in both modes | sign-off `slack`, run 011 |
 | Hold | slack of 0 or more | SS +30.3 ps, TT +15.4 ps, FF +5.8 ps in both modes | sign-off `slack`, run 011 |
+| `scan_en` in `shift`, 20% of 5.0 ns | slack of 0 or more | 9,924 scan-enable and test-enable pins: setup SS +3,308.7 ps, hold FF +15.3 ps | sign-off `slack` (`timing/shift`), run 014 |
 | Slew and capacitance | Liberty limits (320 ps) | met at every corner, no pin over, worst slew 245.9 ps | sign-off `electrical`, run 011 |
 | Clock insertion and skew | at most 350 ps and 80 ps | SS 282.7 to 332.3 ps, skew 49.5 ps; TT 221.2 to 269.6 ps, 48.4 ps; FF 189.9 to 238.3 ps, 48.4 ps | `make check-clock-tree`, run 011 |
 | Outline | 3:2, taller than wide, 52% start | die 142.56 x 213.84 um (30,485 um2), core 138.24 x 207.36 um, 52.18% from the netlist, placed 54.45% | sign-off `goals`, `make check-utilization`, run 011 |
@@ -98,9 +117,16 @@ and repair hooks, the content-keyed stage runner, the project's own checks
 with a fault for each, the hand-off closure report (`doc/closure_report.rst`,
 generated on runs 010 and 011), the hand-off views (`make views`) with the clock
 arrival view, their reader (`make check-views-read`), and sign-off and
-release 1.0.1 on run 011.
+release 1.0.1 on run 011, and sign-off of release 1.0.2 on run 014.
 
 Open:
+- Release 1.0.2 was built and signed off in this checkout in two calls
+  (`make final`, then `make signoff RECORD=1 RELEASE=1`), not from a fresh
+  clone in one call. Its database has run 011's router and sign-off figures,
+  but was not compared byte by byte with run 011's.
+- The release 1.1 configuration (`signoff/aloe_lic_eco.toml`) includes the
+  same shift mode and crossing entries as release 1.0.2, but its database was
+  not rebuilt and it was not run with them; its last run is run 012's.
 - Release 1.1 is not signed off. Its ECO route leaves shorts and spacing
   violations that its own router did not report: the route runs on a cropped
   copy in which every other net's wiring is held as routing blockages, and the
@@ -200,8 +226,8 @@ Other targets:
 | `make own-checks` | Runs the project's own checks on the final database |
 | `make check-faults` | Plants one fault for each own check and expects each check to fail |
 | `make views` | Writes the hand-off views into `build/views/`: GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF, the clock arrival view, and the SDC of both modes |
-| `make check-views-read` | Reads the views in `build/views/` as the top does: LEF pins, supply straps and obstructions, the timing models' port arcs against the budgets at the clock arrival view's mean, and the SDC files; and compares the clock table of the integration notes with the clock arrival view |
-| `make check-views-faults` | Runs the views reader on a clock arrival view without its FF row and on one whose FF mean is too early, and expects both to fail |
+| `make check-views-read` | Reads the views in `build/views/` as the top does: LEF pins, supply straps and obstructions, the timing models' port arcs against the budgets at the clock arrival view's mean (`scan_en` at its shift budget), and the SDC files; and compares the clock table of the integration notes with the clock arrival view |
+| `make check-views-faults` | Runs the views reader on a clock arrival view without its FF row, on one whose FF mean is too early, and on an FF timing model without hold arcs on `scan_en`, and expects each to fail |
 | `make doc-clock-table RUN_NAME=...` | Regenerates the clock table of the integration notes from `build/views/aloe_lic_clock.csv` |
 | `make picture` | Draws the final layout by unit and its routing from the GDS into `runs/` (`ECO=1 FLOW_VARIANT=base_eco`: the ECO's, with the clamp cells in magenta) |
 
