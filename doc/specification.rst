@@ -95,16 +95,39 @@ Cycle budget
 
 A round takes the template one line at a time, first the four rows above (W
 samples each) and then the four columns left (H samples each). The lanes take
-``LANE_SAMPLES`` samples of a line a cycle, so they need W/``LANE_SAMPLES``
-cycles for a row and H/``LANE_SAMPLES`` for a column. The line's bank must also
-read the window samples that the nine candidates span, W + 2s (or H + 2s)
-samples from an offset of 0 to 3 within the first word, at one word of four
-samples a cycle. A line takes the longer of the two times. At
-``LANE_SAMPLES`` = 2 the lanes set the time of every line of 16 or 32 samples,
-so a round of such lines takes 2(W + H) cycles, and a search takes three rounds
-and about 35 cycles more. A line of 8 samples at step 4 spans five words, one
-more than its four cycles in the lanes. At ``LANE_SAMPLES`` = 4 the reads set
-the time of every line.
+``LANE_SAMPLES`` samples of a line a cycle. The line's bank must also read the
+window samples that the nine candidates span, W + 2s (or H + 2s) samples from
+an offset of 0 to 3 within the first word, at one word of four samples a cycle,
+into the line's cache half of four words. A line takes the longer of the two
+times, or longer in two cases:
+
+- A group whose span needs all four words of the half issues only when the
+  half is full, and the word that replaces the one it frees arrives two cycles
+  later. At step 4 some groups need all four words. At ``LANE_SAMPLES`` = 2
+  the group after such a group needs three, and the lanes keep their rate. At
+  3 and 4 lines of 16 or 32 samples wait for the refills.
+- A half takes its next line in the cycle after its line ends and reads it from
+  the cycle after that. Where the other half then has no word to read or no
+  room for one, the bank reads nothing for a cycle.
+
+Run 015 traced the time between the ends of successive lines of a round, in
+cycles, at steps 4, 2 and 1. Where two figures are given, the lines alternate
+between them. The second line of a round of 16-sample lines takes 7 cycles at
+step 4 at ``LANE_SAMPLES`` = 3 and 4. Where the columns differ in length
+from the rows, a line can end up to two cycles earlier or later than the table
+gives.
+
+============  ====================  ====================  ====================
+Line          ``LANE_SAMPLES`` = 2  ``LANE_SAMPLES`` = 3  ``LANE_SAMPLES`` = 4
+============  ====================  ====================  ====================
+8 samples     5 or 6, 4, 4          5 or 6, 4, 3 or 4     5, 4, 3
+16 samples    8, 8, 8               8, 6, 6               8, 6, 5
+32 samples    16, 16, 16            14, 11, 11            15, 10, 9
+============  ====================  ====================  ====================
+
+At ``LANE_SAMPLES`` = 2 the lanes set the time of every line of 16 or 32
+samples, so a round of such lines takes 2(W + H) cycles, and a search takes
+three rounds and about 35 cycles more.
 
 The search time below is the refined vector's latency with ``tm_on`` = 1 less
 its latency with ``tm_on`` = 0. Each latency is counted at the ports from the
@@ -872,7 +895,8 @@ cell count comes nearest 50,000. The value 1 is excluded, because a 16x16 block
 would then take over 400 cycles. If 2 already exceeds 50,000, the planned size
 is corrected and the function is kept. A larger value is not logic added to
 reach a size, because it shortens the search. It shortens it by less than in
-proportion, because each window bank reads one word a cycle (Cycle budget). At
+proportion, because each window bank reads one word a cycle and a group can
+wait for its cache half to refill (Cycle budget). At
 3 the template rows of 8, 16 and 32 samples do not divide evenly, and the last
 group of each row is partly idle.
 

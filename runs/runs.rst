@@ -22,6 +22,7 @@ Run    Commit    Stage reached     WNS         TNS        Hold      Overflow    
 012    2452da6   ECO sign-off      +19.7       0          +11.9     0           4 shorts   17,069  ``012-eco.rst``
 013    16e7fe8   RTL simulation    not timed   not timed  not run   not run     not run    n/a     ``013-cycle-figures.rst``
 014    419d187   release           +32.6       0          +5.8      0           clean      17,049  ``014-scan-enable.rst``
+015    1694f77   RTL simulation    not timed   not timed  not run   not run     not run    n/a     ``015-line-times.rst``
 =====  ========  ================  ==========  =========  ========  ==========  =========  ======  ======================================
 
 Run 002 includes the extra 60 ps of pre-tree setup uncertainty. Runs 003 to 005 give
@@ -51,3 +52,5 @@ block size at the ports.
 Run 014 rebuilds release 1.0's database (router and sign-off figures equal to
 run 011's) with the shift mode timing ``scan_en``, and is signed off for release
 1.0.2.
+Run 015 simulates the RTL of 4c2bfb7 at ``LANE_SAMPLES`` = 2, 3 and 4 with a
+trace of the search's line ends, and gives the time of each line of a round.
