@@ -168,8 +168,9 @@ Open:
   at 2.
 - The requirements say that search time scales inversely with `LANE_SAMPLES`.
   With the single-port window banks it does not above 2: each bank reads one
-  word of four samples a cycle, and at 4 every line of a round waits for its
-  reads. Run 013 measured the 8x8, 16x16 and 32x32 searches at 141, 226 to 227
+  word of four samples a cycle into a cache half of four words, and at 4 every
+  line of a round waits for its reads or, at step 4, for the half's refills
+  (run 015). Run 013 measured the 8x8, 16x16 and 32x32 searches at 141, 226 to 227
   and 419 cycles at 2, and at 127, 183 and 305 cycles at 4. The 16x16 block
   interval is 229 and 198 cycles, within the 256-cycle limit at both values.
 - The fit runs once at the start vector. When the start vector is several
